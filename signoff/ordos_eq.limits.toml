@@ -6,8 +6,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 32,000 cells
-cells = 64000
+# twice the planned size of about 95,000 synthesized cells at 24 feedback
+# taps, as corrected from the first synthesis (the hand-off sheet's 32,000
+# cells was an estimate)
+cells = 190000
 
 [limits]
 ir_drop_pct = 3
@@ -103,3 +105,18 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 1664
+
+# outline fixed at RTL freeze: 2:1, long side south, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3149850
+
+[[goal]]
+figure = "die_width_um"
+min = 2509.91
+max = 2509.93
+
+[[goal]]
+figure = "die_height_um"
+min = 1254.95
+max = 1254.97
