@@ -37,10 +37,11 @@ $(BUILD)/synth.inputs: $(RTL_FILES) flow/$(DESIGN)/synth.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan.inputs: $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/macros.tcl \
-		flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/power.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+		flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/sram_registers.tcl flow/$(DESIGN)/power.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/global.inputs: $(BUILD)/2_floorplan.odb flow/$(DESIGN)/global_place.tcl flow/$(DESIGN)/scan.tcl \
+		flow/$(DESIGN)/dfe_region.tcl \
 		$(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
@@ -124,15 +125,28 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/stream.py
 # ------------------------------------------------------------------------------
 VIEWS := $(BUILD)/views
 
+# The abstract and the three corners run side by side on one thread each,
+# which takes about a third of the time of four sessions in turn. The folder
+# is emptied first, so that no view of an earlier layout is left in it.
 views: $(BUILD)/6_final.gds
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_views.sdc
-	VIEW=abstract $(OPENROAD) -log $(VIEWS)/abstract.log flow/$(DESIGN)/views.tcl
-	for corner in slow fast typical; do \
-		VIEW=$$corner $(OPENROAD) -log $(VIEWS)/$$corner.log flow/$(DESIGN)/views.tcl || exit 1; \
-	done
+	@sessions="abstract slow fast typical"; pids=""; \
+	for view in $$sessions; do \
+		echo "VIEW=$$view openroad flow/$(DESIGN)/views.tcl > $(VIEWS)/$$view.log"; \
+		VIEW=$$view openroad -threads 1 -no_init -exit flow/$(DESIGN)/views.tcl > $(VIEWS)/$$view.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $$pids; \
+	for view in $$sessions; do \
+		if ! wait $$1; then echo "view $$view failed:"; tail -5 $(VIEWS)/$$view.log; status=1; fi; \
+		shift; \
+	done; \
+	exit $$status
 	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(VIEWS)/
-	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(VIEWS)/
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	rm $(VIEWS)/$(DESIGN)_views.sdc
 	ls -l $(VIEWS)
 

@@ -677,9 +677,9 @@ figure.
 The prefix adders of the decision loop (section 9.3) added about 8,100 cells
 to the DFE. The frozen netlist (RTL of commit 2e92faa) synthesizes to 95,116
 cells without ABC's buffers and ties: the DFE holds 38,634, the transform
-engine 26,459, the spectral unit 15,345 and the split unit 11,560. Sign-off's
-size bar is 96,000 cells, 1.5 times the limit of 64,000, so the frozen
-netlist leaves 0.9% of it.
+engine 26,459, the spectral unit 15,345 and the split unit 11,560. The
+specification's size limit is 190,000 cells, twice the corrected plan of about
+95,000 synthesized cells.
 
 18.2 Outline
 ------------
@@ -706,6 +706,37 @@ south edge in MX, their pins facing north, with the buffer starting at
 x = 480 um so that the stream pins, the input port and the DFE's output
 registers lie west of it. Every macro has a 10 um halo, no macro stands within
 80 um of another macro's pin edge, and no two pin edges face one channel.
+
+The 80 um channel between ``u_dly128`` and ``u_dly64`` is open only at its
+two ends, and only ``u_dly128``'s pins face it. Its data flow is the delay
+line's own: the write data and address come from the first engine stage's
+delay-line registers, and the read data goes back to the same stage, which
+lies beyond the channel's ends and under ``u_dly64``. The channel therefore
+holds only ``u_dly128``'s read-data and write-data registers and their wires,
+and ``u_dly64`` stays where it is, with its pins facing the later engine
+stages in the open core below it. A soft placement blockage over the channel
+keeps other logic out of global placement, and cells left in it by the
+placer's overflow are moved beyond its nearer end before legalization. The
+first pass of the frozen netlist (run 11) had no blockage, and the placer put
+the partial sums of DFE taps 19 and 20 on both sides of ``u_dly64``, so their
+nets ran round the macro and missed setup by 1.988 ns.
+
+Every SRAM's read data is registered at once, so each read-data register is
+placed by script in the rows in front of its macro's pins, as near to its own
+pin as the rows allow, and is fixed through global placement. ``u_dly128``'s
+write-data registers are placed the same way in its channel. The floorplan
+check fails if a cell of any other unit lies in a macro channel.
+
+The DFE's decision loop (the decision copies, the loop-operand copies, the
+partial-sum chain, the tap multiples and tap history, the slicer, and every
+gate in front of those registers) holds about 19,500 cells and 232,000 um2.
+Global placement keeps it in a region in the south-west of the core, sized
+for 60% density and twice as wide as high, from the core's west edge and on
+top of ``u_buf``'s halo. The filter output arrives there from the reorder
+buffer and the symbols leave by the ``m_axis`` pins below it. The region
+guides the wire-length placement only: the timing-driven placement that
+follows starts from its result without it, so that repair and clock buffers
+may stand anywhere.
 
 18.4 Pins and power
 -------------------

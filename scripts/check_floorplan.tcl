@@ -151,6 +151,168 @@ foreach inst [$block getInsts] {
 result halo [expr {$in_halo == 0}] "$in_halo cells within $macro_halo um of a macro"
 
 # ------------------------------------------------------------------------------
+# Macro channels
+# ------------------------------------------------------------------------------
+# A channel is the gap between two macros that face each other over less than
+# two pin keep-outs. It belongs to the macro whose pin edge faces it, and it
+# may hold only that macro's own logic: the cells on the macro's pins and the
+# module instances they belong to, with the clock tree and the cells that
+# carry no logic (fill, diodes). A cell's unit is its module instance path,
+# read from its name, else from the name of the net it drives, else from the
+# units of the cells it connects to.
+proc module_path {name} {
+    set name [regsub -all {\\} $name ""]
+    set cut [string last . [regsub -all {\[[^]]*\]} $name {[]}]]
+    if {$cut < 0} {
+        return ""
+    }
+    # The cut is counted on the name with its indices emptied; map it back.
+    set plain [regsub -all {\[[^]]*\]} $name {[]}]
+    set head [string range $plain 0 [expr {$cut - 1}]]
+    set depth [llength [split $head .]]
+    return [join [lrange [split $name .] 0 [expr {$depth - 1}]] .]
+}
+
+proc is_free_cell {inst} {
+    set master [$inst getMaster]
+    set class [$master getType]
+    set name [$inst getName]
+    return [expr {[string match "*FILL*" $class] || [string match "*ANTENNA*" $class] || [string match "*TAP*" $class] \
+        || [string match "clkbuf_*" $name] || [string match "clkload*" $name] || [string match "clksplit_*" $name] \
+        || [string match "*sg13g2_fill*" [$master getName]] || [string match "*decap*" [$master getName]]}]
+}
+
+set unit_of [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_free_cell $inst]} continue
+    set unit [module_path [$inst getName]]
+    if {$unit eq ""} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set unit [module_path [[$iterm getNet] getName]]
+            }
+        }
+    }
+    if {$unit eq ""} {
+        lappend pending $inst
+    } else {
+        dict set unit_of [$inst getName] $unit
+    }
+}
+for {set pass 0} {$pass < 8 && [llength $pending]} {incr pass} {
+    set left {}
+    foreach inst $pending {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $unit_of $other_name]} {
+                    dict incr votes [dict get $unit_of $other_name]
+                }
+            }
+        }
+        if {[dict size $votes] == 0} {
+            lappend left $inst
+            continue
+        }
+        set best ""
+        dict for {unit count} $votes {
+            if {$best eq "" || $count > [dict get $votes $best]} {
+                set best $unit
+            }
+        }
+        dict set unit_of [$inst getName] $best
+    }
+    set pending $left
+}
+
+set channel_limit [expr {round(2 * $pin_edge_keepout * $dbu)}]
+set channels {}
+dict for {unit inst} $macros {
+    set box [$inst getBBox]
+    dict for {other other_inst} $macros {
+        if {$other eq $unit} continue
+        set other_box [$other_inst getBBox]
+        # Only the macro whose pin edge faces the gap owns it.
+        if {[$inst getOrient] eq "R0"} {
+            set gap [expr {[$box yMin] - [$other_box yMax]}]
+            set channel [list [expr {max([$box xMin], [$other_box xMin])}] [$other_box yMax] \
+                              [expr {min([$box xMax], [$other_box xMax])}] [$box yMin]]
+        } else {
+            set gap [expr {[$other_box yMin] - [$box yMax]}]
+            set channel [list [expr {max([$box xMin], [$other_box xMin])}] [$box yMax] \
+                              [expr {min([$box xMax], [$other_box xMax])}] [$other_box yMin]]
+        }
+        lassign $channel cx0 cy0 cx1 cy1
+        if {$gap <= 0 || $gap >= $channel_limit || $cx1 <= $cx0} continue
+        lappend channels [list $unit $inst $channel]
+    }
+}
+
+foreach entry $channels {
+    lassign $entry owner macro channel
+    lassign $channel cx0 cy0 cx1 cy1
+    set allowed [dict create $owner 1]
+    foreach iterm [$macro getITerms] {
+        # Data, address and mask pins only: the clock and enables are shared.
+        if {![regexp {^[AB]_(DOUT|DIN|ADDR|BM)} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[dict exists $unit_of $name]} {
+                dict set allowed [dict get $unit_of $name] 1
+            }
+        }
+    }
+    set own 0
+    set foreign [dict create]
+    set unknown 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_free_cell $inst]} continue
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] <= $cx0 || [$ibox xMin] >= $cx1 || [$ibox yMax] <= $cy0 || [$ibox yMin] >= $cy1} continue
+        set name [$inst getName]
+        if {![dict exists $unit_of $name]} {
+            incr unknown
+        } elseif {[dict exists $allowed [dict get $unit_of $name]]} {
+            incr own
+        } else {
+            dict incr foreign [dict get $unit_of $name]
+            if {[dict size $foreign] <= 4 && [dict get $foreign [dict get $unit_of $name]] == 1} {
+                puts "     in the channel of $owner: $name ([[$inst getMaster] getName], [dict get $unit_of $name])"
+            }
+        }
+    }
+    # A module that holds a deeper allowed one is not itself allowed: the
+    # engine's write-data registers allow their delay line, not the engine.
+    foreach unit [dict keys $allowed] {
+        foreach deeper [dict keys $allowed] {
+            if {[string match "$unit.*" $deeper]} {
+                dict unset allowed $unit
+                break
+            }
+        }
+    }
+    puts "     channel of $owner may hold: [lsort [dict keys $allowed]]"
+    set others 0
+    set list {}
+    foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $foreign] {
+        incr others $count
+        if {[llength $list] < 4} {
+            lappend list "$unit $count"
+        }
+    }
+    result "channel $owner" [expr {$others == 0 && $unknown == 0}] \
+        [format "%.0f x %.0f um: %d own cells, %d of other units%s, %d of no unit" \
+            [microns [expr {$cx1 - $cx0}]] [microns [expr {$cy1 - $cy0}]] $own $others \
+            [expr {[llength $list] ? " ([join $list {, }])" : ""}] $unknown]
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 proc bus {name width} {

@@ -133,6 +133,85 @@ foreach corner [dict keys $corner_libs] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Clock arrival spread of the loop's registers
+# ------------------------------------------------------------------------------
+# The loop's capturing registers are the decision copies; its launching
+# registers are every register whose output reaches a copy's data input
+# through gates only. Their clock arrivals, earliest to latest, are listed at
+# each corner, so that the branch of the tree that clocks them can be judged.
+proc loop_registers {} {
+    set block [ord::get_db_block]
+    set capture {}
+    foreach inst [$block getInsts] {
+        if {[string match "*decision_copy_q*" [$inst getName]]} {
+            lappend capture $inst
+        }
+    }
+    set found [dict create]
+    set seen [dict create]
+    foreach inst $capture {
+        dict set found [$inst getName] $inst
+    }
+    set queue $capture
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set dinst [$driver getInst]
+                    set name [$dinst getName]
+                    if {[dict exists $seen $name] || [[$dinst getMaster] isBlock]} continue
+                    dict set seen $name 1
+                    if {[$dinst findITerm CLK] ne "NULL"} {
+                        dict set found $name $dinst
+                    } else {
+                        lappend next $dinst
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+    return [list [llength $capture] [dict values $found]]
+}
+
+lassign [loop_registers] capture_count registers
+if {$capture_count == 0} {
+    check_fail "no decision copy registers found"
+}
+puts [format "decision_loop registers: %d capturing, %d in all" $capture_count [llength $registers]]
+if {$::clock_tree_built} {
+    set spread {}
+    foreach inst $registers {
+        set pin [get_pins [$inst getName]/CLK]
+        if {[catch {::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise} arrival]} {
+            check_fail "no clock arrival at [$inst getName]/CLK: $arrival"
+        }
+        dict for {clock corners} $arrival {
+            dict for {corner time} $corners {
+                dict lappend spread $corner $time
+            }
+        }
+    }
+    foreach corner [dict keys $corner_libs] {
+        if {![dict exists $spread $corner]} {
+            check_fail "no clock arrivals of the loop registers at $corner"
+        }
+        set times [dict get $spread $corner]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "decision_loop clock %-8s arrival %6.3f to %6.3f ns, spread %6.3f ns" \
+            $corner [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+    }
+} else {
+    puts "decision_loop clock arrivals: ideal clocks, no spread to report"
+}
+
 if {[llength $failures]} {
     check_fail [join $failures ", "]
 }

@@ -45,6 +45,108 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The tree builder can leave an upper branch driving more next-level buffers
+# than the kit's fanout limit of 8 (run 11: two buffers of u_dfe.product_clk
+# drove 16). Such a net's loads are split by position into groups of at most
+# the limit, each behind a buffer of the driver's own cell at its centroid.
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [clock_nets] {
+        set loads [clock_net_loads $net]
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+            error "clock net [$net getName] has $count loads and no tree buffer drives it"
+        }
+        set groups [expr {($count + $limit - 1) / $limit}]
+        if {$groups > $limit} {
+            error "clock net [$net getName] has $count loads, more than two levels of $limit"
+        }
+        # Order the loads along the longer side of their bounding box.
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lmap p $points {lindex $p 0}]
+        set ys [lmap p $points {lindex $p 1}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set points [lsort -real -index $axis $points]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set chunk [lrange $points [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach p $chunk {
+                lassign $p x y iterm
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set cx [expr {$sx / [llength $chunk] / $dbu}]
+            set cy [expr {$sy / [llength $chunk] / $dbu}]
+            set name "clksplit_${split}_[$driver getName]"
+            insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+                -load_pins $pins -location [list $cx $cy] -buffer_name $name -net_name "clknet_split_${split}"
+            incr split
+        }
+        puts [format "clock net %s: %d loads split into %d groups" [$net getName] $count $groups]
+    }
+    foreach net [$block getNets] {
+        if {[string match "clknet_split_*" [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    return $split
+}
+
+# Stops the stage on any clock net over the limit.
+proc check_clock_fanout {limit} {
+    set over {}
+    foreach net [clock_nets] {
+        set count [llength [clock_net_loads $net]]
+        if {$count > $limit} {
+            lappend over "[$net getName] ($count)"
+        }
+    }
+    if {[llength $over]} {
+        error "clock nets over the fanout limit of $limit: [join $over {, }]"
+    }
+    puts "clock fanout: every clock net drives at most $limit loads"
+}
+
+puts "clock fanout split buffers: [split_clock_fanout $cts_cluster_size]"
+check_clock_fanout $cts_cluster_size
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -195,6 +297,7 @@ close $handle
 # Checks and reports
 # ------------------------------------------------------------------------------
 check_placement
+check_clock_fanout $cts_cluster_size
 global_connect
 check_supplies
 check_constraints

@@ -30,9 +30,7 @@ remove_buffers
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is sized as initialize_floorplan -utilization would size it, from
-# the cells and macros of the netlist, then rounded up to whole rows. The die
-# is exactly 2:1, and its margins keep the core within one site of that.
+# Cell and macro area of the netlist, for the starting utilization.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,14 +44,24 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# Four rows of 3.78 um give a height whose double is a whole number of 0.48 um sites.
-set row_block   15.12
-set core_height [expr {ceil(sqrt($core_target / $outline_ratio) / $row_block) * $row_block}]
+# The outline was fixed at the RTL freeze, sized then as initialize_floorplan
+# -utilization would size it from the frozen netlist and rounded up to whole
+# rows: four rows of 3.78 um give a height whose double is a whole number of
+# 0.48 um sites, the die is exactly 2:1, and its margins keep the core within
+# one site of that. It is held here as numbers, so that no later change of
+# the netlist can move it; the stage stops if the netlist no longer gives the
+# same outline by that rule.
+set die_width   2509.92
+set die_height  1254.96
 set margin_y    7.56
 set margin_x    15.36
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set die_width   [expr {$outline_ratio * $die_height}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_width  [expr {$die_width - 2 * $margin_x}]
+set row_block   15.12
+set sized_height [expr {ceil(sqrt($core_target / $outline_ratio) / $row_block) * $row_block}]
+if {abs($sized_height - $core_height) > 0.001 || abs($die_width - $outline_ratio * $die_height) > 0.001} {
+    error [format "the netlist sizes a core %.2f um high, the frozen outline has %.2f" $sized_height $core_height]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -123,6 +131,7 @@ scan_replace
 # ------------------------------------------------------------------------------
 source $root/flow/ordos_eq/macros.tcl
 source $root/flow/ordos_eq/pins.tcl
+source $root/flow/ordos_eq/sram_registers.tcl
 save_stage 2_1_floorplan
 
 source $root/flow/ordos_eq/power.tcl

@@ -11,6 +11,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Decision loop region
+# ------------------------------------------------------------------------------
+source $root/flow/ordos_eq/dfe_region.tcl
+dfe_region_create
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # A quick placement without ports gives the locations that order the chains.
@@ -25,7 +31,80 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# With a region, the timing-driven placer's buffering stops the program
+# (seen here: a crash after RSZ-2008 in its first timing-driven iteration),
+# so the placement with the region is driven by wire length. The region is
+# then removed, and the timing-driven placement starts from that result.
+global_placement -density $place_density
+dfe_region_remove
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# The soft blockage over a macro channel keeps most cells out, but global
+# placement ends with some overflow. Every cell in a channel that shares no
+# net with a data, address or mask pin of the macro whose pins face the
+# channel is moved 20 um past the nearer end of the channel, so that the
+# legalizer finds it a site outside.
+proc channel_owner {box} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        if {[$macro xMin] > [$box xMin] || [$macro xMax] < [$box xMax]} continue
+        if {([$inst getOrient] eq "R0" && [$macro yMin] == [$box yMax]) ||
+            ([$inst getOrient] eq "MX" && [$macro yMax] == [$box yMin])} {
+            return $inst
+        }
+    }
+    error "no macro faces the channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+proc owner_nets {macro} {
+    set nets [dict create]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^[AB]_(DOUT|DIN|ADDR|BM)} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] 1
+        }
+    }
+    return $nets
+}
+
+set channel_clearance [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set nets [owner_nets [channel_owner $box]]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set center [expr {$x + [$master getWidth] / 2}]
+        if {$center < [$box xMin] || $center > [$box xMax] || $y + [$master getHeight] <= [$box yMin] || $y >= [$box yMax]} continue
+        set own 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
+                set own 1
+            }
+        }
+        if {$own} continue
+        if {$center - [$box xMin] < [$box xMax] - $center} {
+            set x [expr {[$box xMin] - [$master getWidth] - $channel_clearance}]
+        } else {
+            set x [expr {[$box xMax] + $channel_clearance}]
+        }
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "cells moved out of macro channels: $moved"
+
+# The SRAM interface registers were fixed for placement; from here on the
+# legalizer and repair treat them as any placed cell.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # The cells are legalized here already, so that the keep-outs can be checked
 # on this stage's database.

@@ -19,6 +19,54 @@ dict for {layer adjustment} $route_adjustments {
 }
 
 # ------------------------------------------------------------------------------
+# Input pin diodes
+# ------------------------------------------------------------------------------
+# The top's routes reach the block's input pins, and the abstract carries no
+# antenna figures for them, so the top's router cannot see how much metal
+# its nets may gather. Each input port's first gates get an antenna diode
+# beside them, inside the block, which protects them whatever the top routes.
+proc protect_input_pins {diode} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    if {$master eq "NULL"} {
+        error "no cell $diode"
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            error "input [$bterm getName] has no net"
+        }
+        set gates 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                error "input [$bterm getName] drives macro [$inst getName] directly"
+            }
+            set name "input_diode_$count"
+            set diode_inst [odb::dbInst_create $block $master $name]
+            lassign [$inst getLocation] x y
+            $diode_inst setLocation $x $y
+            $diode_inst setPlacementStatus PLACED
+            [$diode_inst findITerm A] connect $net
+            incr count
+            incr gates
+        }
+        if {$gates == 0} {
+            error "input [$bterm getName] drives no gate"
+        }
+    }
+    return $count
+}
+set input_diodes [protect_input_pins $antenna_cell]
+puts "input pin diodes: $input_diodes"
+detailed_placement
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # The route is kept when it overflows, so that the congestion map can be read,

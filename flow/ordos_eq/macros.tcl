@@ -113,6 +113,33 @@ dict for {unit plan} $macro_plan {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ------------------------------------------------------------------------------
+# Channel above u_dly64
+# ------------------------------------------------------------------------------
+# u_dly128's pins face the 80 um channel between it and u_dly64, which is
+# closed below by u_dly64 and open only at its two ends. Data flow gives the
+# channel no logic but u_dly128's own: its read-data and write-data
+# registers, which sram_registers.tcl places in front of its pins, and their
+# wires. The first engine stage that reads them lies outside, beyond the
+# channel's ends and under u_dly64, where u_dly64's own pins face. Run 11
+# left the channel open and the placer filled it with the partial sums of
+# DFE taps 19 and 20, whose nets then ran round u_dly64 (-1.988 ns). A soft
+# blockage over the whole channel keeps global placement out of it, and still
+# lets the clock tree and repair put buffers for the registers there.
+proc channel_box {upper lower} {
+    set top [$upper getBBox]
+    set bottom [$lower getBBox]
+    return [list [expr {max([$top xMin], [$bottom xMin])}] [$bottom yMax] \
+                 [expr {min([$top xMax], [$bottom xMax])}] [$top yMin]]
+}
+set macro_channels [dict create u_dly128 [channel_box [dict get $macros u_dly128] [dict get $macros u_dly64]]]
+dict for {owner box} $macro_channels {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    puts [format "channel of %s: soft blockage %.2f %.2f %.2f %.2f um" $owner \
+        {*}[lmap v $box {expr {double($v) / $dbu}}]]
+}
+
+# ------------------------------------------------------------------------------
 # Legality
 # ------------------------------------------------------------------------------
 # Each macro must lie in the core on the manufacturing grid, overlap no other
