@@ -18,8 +18,9 @@ LOOP_NETLIST   ?=
 LOOP_SPEF_DIR  ?=
 LOOP_SDC       ?= constraints/ordos_eq_func.sdc
 CHECKS_GDS     ?= $(CHECKS_FLOW)/6_final.gds
+VIEWS_DIR      ?= $(CHECKS_FLOW)/views
 
-CHECK_TARGETS := check-four-state check-scan-shift check-decision-loop check-topmetal2
+CHECK_TARGETS := check-four-state check-scan-shift check-decision-loop check-topmetal2 check-views
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -44,6 +45,9 @@ check-decision-loop:
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2_empty.py $(CHECKS_GDS)
+
+check-views:
+	python3 scripts/check_views.py $(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # All checks
