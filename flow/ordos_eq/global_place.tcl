@@ -40,53 +40,23 @@ dfe_region_remove
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # The soft blockage over a macro channel keeps most cells out, but global
-# placement ends with some overflow. Every cell in a channel that shares no
-# net with a data, address or mask pin of the macro whose pins face the
-# channel is moved 20 um past the nearer end of the channel, so that the
-# legalizer finds it a site outside.
-proc channel_owner {box} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set macro [$inst getBBox]
-        if {[$macro xMin] > [$box xMin] || [$macro xMax] < [$box xMax]} continue
-        if {([$inst getOrient] eq "R0" && [$macro yMin] == [$box yMax]) ||
-            ([$inst getOrient] eq "MX" && [$macro yMax] == [$box yMin])} {
-            return $inst
-        }
-    }
-    error "no macro faces the channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-
-proc owner_nets {macro} {
-    set nets [dict create]
-    foreach iterm [$macro getITerms] {
-        if {![regexp {^[AB]_(DOUT|DIN|ADDR|BM)} [[$iterm getMTerm] getName]]} continue
-        if {[$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] 1
-        }
-    }
-    return $nets
-}
-
+# placement ends with some overflow, and the legalizer takes free sites in a
+# channel for cells that it cannot seat beside it. Every cell in a channel
+# but the fixed SRAM registers is moved 20 um past the nearer end of the
+# channel, and the legalizer then runs with a hard blockage over it.
 set channel_clearance [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set channels {}
 set moved 0
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     set box [$blockage getBBox]
-    set nets [owner_nets [channel_owner $box]]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
         lassign [$inst getLocation] x y
         set center [expr {$x + [$master getWidth] / 2}]
-        if {$center < [$box xMin] || $center > [$box xMax] || $y + [$master getHeight] <= [$box yMin] || $y >= [$box yMax]} continue
-        set own 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
-                set own 1
-            }
-        }
-        if {$own} continue
+        if {$x + [$master getWidth] <= [$box xMin] || $x >= [$box xMax] || $y + [$master getHeight] <= [$box yMin] || $y >= [$box yMax]} continue
         if {$center - [$box xMin] < [$box xMax] - $center} {
             set x [expr {[$box xMin] - [$master getWidth] - $channel_clearance}]
         } else {
@@ -98,6 +68,15 @@ foreach blockage [$block getBlockages] {
 }
 puts "cells moved out of macro channels: $moved"
 
+set hard {}
+foreach channel $channels {
+    lappend hard [odb::dbBlockage_create $block {*}$channel]
+}
+detailed_placement
+foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+}
+
 # The SRAM interface registers were fixed for placement; from here on the
 # legalizer and repair treat them as any placed cell.
 foreach inst [$block getInsts] {
@@ -105,10 +84,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-
-# The cells are legalized here already, so that the keep-outs can be checked
-# on this stage's database.
-detailed_placement
 check_placement
 
 # ------------------------------------------------------------------------------
