@@ -85,7 +85,10 @@ The findings of the first review are listed in the following table.
      - Register values reach the data path through shadows loaded at cycle 0
        of a period, so a value received in period j applies from period
        j+1.
-     - Bench run ``register_changes``.
+     - Bench run ``register_changes``, with changes in mid-period and with
+       writes whose core copy lands on each edge from six before to three
+       after the shadow load, at latencies over the crossing's whole spread.
+       The model decides the period of each.
    * - R7
      - A core reset alone returns the core's register copies to their
        defaults while the ring still reads back the written values.

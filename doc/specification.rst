@@ -553,8 +553,12 @@ Block  MSE      MSE dB   Errors
 Lock is set at block 17. Over blocks 25 to 47 the symbol error rate is 2.1e-3
 (6 of 2,928 symbols). No intermediate saturates in this run. In the test
 vectors, G saturates in 1 to 4 values of the first coefficient update after a
-start-up, when the error of the first training block is at its largest. No
-other intermediate saturates.
+start-up, when the error of the first training block is at its largest. The
+run ``dc_nyquist`` also drives full-scale square waves and full-scale DC with
+a small ripple, which saturate the stage-4 twiddle rotator of the filter pass
+and the W16 rotator of the error transform on both sides, besides engine
+stages, the FFE output and the gradient product. The generator stops unless
+both rotators saturate high and low.
 
 15.3 Rounding bias and leak
 ---------------------------
@@ -648,7 +652,13 @@ its reset and ring events in core cycles, and every expected output symbol with
 its cycle. Register changes, ring releases and register reads are placed at
 least 150 cycles away from a period start, so the crossing delays never decide
 which period a value applies to, and the generator stops with an error if one
-could.
+could. The exception is the twenty timed writes of ``register_changes``, whose
+core copy lands on each clk edge from six before to three after a shadow load,
+each at a crossing latency in the lower and in the upper half of its spread.
+The model places each copy by the crossing rule of the Ordos-EQ Interface and
+decides the period, the generator checks that each decision changes the
+output, and the testbench stops if it runs these vectors at another ring
+offset or clk period than they were written for.
 
 17. Ports and Registers
 =======================

@@ -75,23 +75,44 @@ def sat(value, width):
 
 
 class SaturationCounter:
-    """Counts how often each named intermediate hits its width."""
+    """Counts how often each named intermediate hits its width, in total and per side."""
 
     def __init__(self):
         self.counts = {}
+        self.high = {}
+        self.low = {}
+
+    def clear(self):
+        self.counts.clear()
+        self.high.clear()
+        self.low.clear()
 
     def sat(self, name, value, width):
         result = sat(value, width)
-        if isinstance(value, np.ndarray):
-            hits = int(np.count_nonzero(result != value))
-        else:
-            hits = int(result != value)
-        if hits:
-            self.counts[name] = self.counts.get(name, 0) + hits
+        over = np.count_nonzero(np.asarray(value) > np.asarray(result))
+        under = np.count_nonzero(np.asarray(value) < np.asarray(result))
+        for tally, hits in ((self.counts, over + under), (self.high, over), (self.low, under)):
+            if hits:
+                tally[name] = tally.get(name, 0) + int(hits)
+        return result
+
+    def rotators(self):
+        """Rotation saturations per rotator module as {module: (low, high)}."""
+        result = {module: (0, 0) for module in set(ROTATOR_OF_STAGE.values())}
+        for name in self.counts:
+            match = re.fullmatch(r"\w+_rotation(\d)", name)
+            if match:
+                module = ROTATOR_OF_STAGE[int(match.group(1))]
+                low, high = result[module]
+                result[module] = (low + self.low.get(name, 0), high + self.high.get(name, 0))
         return result
 
 
 SATURATIONS = SaturationCounter()
+
+# rotator module of the engine behind each stage's rotation
+ROTATOR_OF_STAGE = {1: "fft_rotate_j", 2: "fft_rotate_w16", 3: "fft_rotate_j", 4: "fft_twiddle",
+                    5: "fft_rotate_j", 6: "fft_rotate_w16", 7: "fft_rotate_j"}
 
 
 def cmul(a_re, a_im, c_re, c_im, shift, width, name="cmul"):

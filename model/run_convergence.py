@@ -29,7 +29,7 @@ def main():
     def controls(k):
         return model.shadow_controls(model.register_defaults(), True)
 
-    model.SATURATIONS.counts.clear()
+    model.SATURATIONS.clear()
     _, results = model.run_stream(samples, segment_marks, field_marks, controls,
                                   periods=arguments.blocks)
 

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import bisect
+import copy
 
 import numpy as np
 
@@ -27,6 +28,21 @@ STATUS_DELAY = round(4 * RING_CYCLE) + 4
 CORE_READY_DELAY = round(3 * RING_CYCLE)
 REPEAT_DELAY = round(3 * RING_CYCLE)
 CROSSING_SPREAD = 60
+
+# Clock phases of the testbench in picoseconds. Rising edge n of clk (cycle n)
+# is at CORE_FIRST_EDGE_PS + n CORE_PERIOD_PS, after the low half of the first
+# period, and ring_clk rises at RING_FIRST_EDGE_PS + m RING_PERIOD_PS.
+CORE_PERIOD_PS = 7147
+CORE_FIRST_EDGE_PS = CORE_PERIOD_PS - (CORE_PERIOD_PS + 1) // 2
+RING_PERIOD_PS = 40000
+RING_FIRST_EDGE_PS = 13300
+
+# Two edges of the clocks closer than this are taken as a race that the
+# sampling order decides, so no timed write may depend on one.
+EDGE_RACE_PS = 250
+
+# core copy after the last byte of a write, 54.3 to 61.4 ns
+COPY_LATENCY_PS = (RING_PERIOD_PS + 2 * CORE_PERIOD_PS, RING_PERIOD_PS + 3 * CORE_PERIOD_PS)
 
 RW_REGISTERS = {1: "CONTROL", 2: "FFE_STEP", 3: "DFE_STEP", 4: "LOCK_THRESHOLD"}
 RW_MASKS = {"CONTROL": 0x0007, "FFE_STEP": 0x1F1F, "DFE_STEP": 0x000F, "LOCK_THRESHOLD": 0xFFFF}
@@ -73,6 +89,56 @@ def mse_cycle(start):
 
 
 # =============================================================================
+# Exact crossing of a timed write
+# =============================================================================
+
+def core_edge_ps(cycle):
+    return CORE_FIRST_EDGE_PS + cycle * CORE_PERIOD_PS
+
+
+def ring_edge_after(time_ps):
+    """Time of the first rising edge of ring_clk later than time_ps."""
+    count = max(0, (time_ps - RING_FIRST_EDGE_PS) // RING_PERIOD_PS + 1)
+    return RING_FIRST_EDGE_PS + count * RING_PERIOD_PS
+
+
+def core_edges_after(time_ps, count):
+    """Index of the count-th rising edge of clk later than time_ps."""
+    first = max(0, (time_ps - CORE_FIRST_EDGE_PS) // CORE_PERIOD_PS + 1)
+    return first + count - 1
+
+
+def near_core_edge(time_ps):
+    offset = (time_ps - CORE_FIRST_EDGE_PS) % CORE_PERIOD_PS
+    return min(offset, CORE_PERIOD_PS - offset) < EDGE_RACE_PS
+
+
+def timed_write(cycle, length=4):
+    """Crossing of a write that the bench starts after clk edge cycle on an idle ring.
+
+    Byte 0 goes out at the first ring edge after that clk edge and the register
+    changes at the edge that takes the last byte. The ring toggles its request
+    one ring cycle later and the core copies the bundle at the third clk edge
+    after the toggle. Returns (ring edge of the last byte in ps, clk edge of the
+    copy), and raises where a race between the clocks would decide either.
+    """
+    start_ps = core_edge_ps(cycle)
+    half = RING_PERIOD_PS // 2
+    offset = (start_ps - RING_FIRST_EDGE_PS) % half
+    if min(offset, half - offset) < EDGE_RACE_PS:
+        raise ValueError(f"timed write at cycle {cycle}: ring edge within a race of the start")
+    last_ps = ring_edge_after(start_ps) + (length - 1) * RING_PERIOD_PS
+    toggle_ps = last_ps + RING_PERIOD_PS
+    if near_core_edge(toggle_ps):
+        raise ValueError(f"timed write at cycle {cycle}: request toggles within a race of a clk edge")
+    copy_edge = core_edges_after(toggle_ps, 3)
+    latency = core_edge_ps(copy_edge) - last_ps
+    if not COPY_LATENCY_PS[0] <= latency <= COPY_LATENCY_PS[1]:
+        raise ValueError(f"timed write at cycle {cycle}: copy {latency} ps after the write")
+    return last_ps, copy_edge
+
+
+# =============================================================================
 # Piecewise-constant histories
 # =============================================================================
 
@@ -105,10 +171,11 @@ class History:
 class Run:
     """Expected behaviour at the ports for beats and events given in core cycles."""
 
-    def __init__(self, beats, events, taps=model.FEEDBACK_TAPS):
+    def __init__(self, beats, events, taps=model.FEEDBACK_TAPS, keep_states=False):
         self.beats = beats
         self.events = self._chronological(events)
         self.taps = taps
+        self.keep_states = keep_states
         self.expect = []
         self.reads = []
         self.periods = []
@@ -170,6 +237,7 @@ class Run:
         self.regs_valid = History(False)
         self.w1c_clears = []
         captures = []
+        timed = []
 
         for start, release in ring:
             for name in self.ring_rw:
@@ -183,6 +251,10 @@ class Run:
             if len(data) != 4 or data[0] != PKG["NODE_ADDRESS"] or not data[1] & 0x80:
                 continue
             cycle = event["cycle"] + PACKET_WRITE_DELAY
+            copy_edge = None
+            if event.get("timed"):
+                last_ps, copy_edge = timed_write(event["cycle"])
+                cycle = core_edges_after(last_ps, 1)
             if self._in_reset(ring, cycle):
                 continue
             address = data[1] & 0x7F
@@ -190,7 +262,12 @@ class Run:
             if address in RW_REGISTERS:
                 name = RW_REGISTERS[address]
                 self.ring_rw[name].set(cycle, value & RW_MASKS[name])
-                captures.append(cycle + BUNDLE_DELAY)
+                if copy_edge is None:
+                    captures.append(cycle + BUNDLE_DELAY)
+                else:
+                    # the copy is seen from the cycle that its edge begins
+                    timed.append((copy_edge + 1, cycle))
+                    event["copy_edge"] = copy_edge
             elif address == 6 and value & 0x4:
                 self.w1c_clears.append(cycle)
 
@@ -203,11 +280,12 @@ class Run:
             self.regs_valid.set(start, False)
 
         self.captures = []
-        for cycle in sorted(captures):
+        self.timed_captures = []
+        for cycle, sent, exact in sorted([(cycle, cycle - BUNDLE_DELAY, False) for cycle in captures]
+                                         + [(cycle, sent, True) for cycle, sent in timed]):
             if self._in_reset(core, cycle):
                 continue
-            self.captures.append(cycle)
-            sent = cycle - BUNDLE_DELAY
+            (self.timed_captures if exact else self.captures).append(cycle)
             self.core_copy.set(cycle, {name: history.at(sent)
                                        for name, history in self.ring_rw.items()})
             self.regs_valid.set(cycle, True)
@@ -253,8 +331,9 @@ class Run:
             if end is not None and start >= end:
                 break
             controls = self.controls_at(start)
+            state = copy.deepcopy(equalizer) if self.keep_states else None
             symbols, marks, result = equalizer.run_period(controls)
-            result.update(start=start, controls=controls)
+            result.update(start=start, controls=controls, state=state)
             self.periods.append(result)
             if symbols is None:
                 continue
@@ -369,13 +448,22 @@ class Run:
             self.reads.append((event["cycle"], address, values, mask))
 
     def _check_margins(self):
-        """No register copy may land near a period start, where the crossing delay would decide it."""
+        """No register copy may land near a period start, where the crossing delay would decide it.
+
+        A timed copy is exact, but no other copy may come near it, because the
+        crossing would then not be idle.
+        """
         starts = [result["start"] for result in self.periods]
         for cycle in self.captures:
             for start in starts:
                 if abs(cycle - start) < CROSSING_SPREAD + BUNDLE_DELAY:
                     raise ValueError(f"register copy at cycle {cycle} too close to the period "
                                      f"starting at {start}")
+        for cycle in self.timed_captures:
+            for other in self.captures + self.timed_captures:
+                if other != cycle and abs(other - cycle) < CROSSING_SPREAD + BUNDLE_DELAY:
+                    raise ValueError(f"register copy at cycle {other} too close to the timed "
+                                     f"copy at cycle {cycle}")
 
     # -------------------------------------------------------------------------
     def simulate(self):

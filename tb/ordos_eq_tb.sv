@@ -33,6 +33,7 @@ module ordos_eq_tb;
   localparam int FLAG_EVERY_CYCLE = 0;
   localparam int FLAG_BURST_CYCLE = 1;
   localparam int FLAG_DATA_ONLY   = 2;
+  localparam int FLAG_TIMED       = 3;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -174,6 +175,15 @@ module ordos_eq_tb;
     end
     if (symbol_count > 0 && expect_words[symbol_count - 1][63:32] >= end_cycle) begin
       $display("BENCH FAIL %s: last expected symbol lies beyond the end cycle", test_name);
+      $finish;
+    end
+
+    // Writes timed to the clock phases decide their period only at the
+    // phases they were generated for.
+    if (flags[FLAG_TIMED] && (info[6] != 32'($rtoi(RING_OFFSET_NS * 1000.0 + 0.5))
+                              || info[7] != 32'($rtoi(period_ns * 1000.0 + 0.5)))) begin
+      $display("BENCH FAIL %s: vectors timed for ring_clk at %0d ps and a clk period of %0d ps",
+               test_name, info[6], info[7]);
       $finish;
     end
 

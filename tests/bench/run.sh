@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=${THREADS:-2}
 mkdir -p "$build"
 

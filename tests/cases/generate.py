@@ -4,6 +4,7 @@
 # Generates the testbench vector files in tests/cases
 # =============================================================================
 
+import copy
 import pathlib
 import sys
 
@@ -114,7 +115,7 @@ def run_decision_directed():
     # The write does not touch the data path, so a model pass without it gives
     # the value. Lock then clears on block 27, whose MSE is exactly at the threshold.
     blocks = timeline.Run(beats, [dict(e) for e in events]).simulate().periods
-    model.SATURATIONS.counts.clear()
+    model.SATURATIONS.clear()
     threshold = blocks[27]["mse"]
     if min(block["mse"] for block in blocks[24:27]) < threshold or not blocks[23]["lock"]:
         raise SystemExit("decision_directed: blocks 23 to 27 no longer clear lock at block 27")
@@ -143,13 +144,41 @@ def run_dc_nyquist():
         for n in range(model.BLOCK):
             words.append((int(n == 40), ((value & 0xFFF) << 12) | (value & 0xFFF)))
 
+    # full-scale square waves, 64 symbols to the cycle
+    # The filter passes of output blocks 11, 13, 15 and 17 saturate the
+    # twiddle multiplier after stage 4, high and then low in the real part and
+    # high and then low in the imaginary part. Each phase holds for two blocks.
+    for phase in (36, 36, 100, 100, 4, 4, 68, 68):
+        for n in range(model.BLOCK):
+            earlier, later = (2047 if (2 * n + m + phase) % 128 < 64 else -2048 for m in (0, 1))
+            words.append((0, ((later & 0xFFF) << 12) | (earlier & 0xFFF)))
+
+    # full-scale DC with a ripple through the field sync
+    # Output block 19 lies in the PN511 part, so its training errors are near
+    # full scale and the W16 rotator after stage 6 of T3 saturates on both
+    # sides. The update of period 20 brings the error spectrum into W, and the
+    # ripple gives the gradient the bins that carry the saturated values.
+    rng = np.random.default_rng(42)
+    for n in range(3 * model.BLOCK):
+        earlier, later = (int(v) for v in rng.integers(-2048, -1536, size=2))
+        words.append((3 if n == 0 else 0, ((later & 0xFFF) << 12) | (earlier & 0xFFF)))
+
     words += stream(6, seed=41)
     beats = regular_beats(words)
     starts = period_starts(beats)
     events = start_events()
     events += [write(200, 1, 0x0000)]
-    events += [write(in_period(starts, 10, 800), 1, 0x0007)]
-    events += [read(in_period(starts, k, 1300), 5) for k in (2, 5, 8, 9, 10, 14)]
+    events += [write(in_period(starts, 18, 800), 1, 0x0001)]
+    events += [write(in_period(starts, 20, 800), 1, 0x0000)]
+    events += [write(in_period(starts, 21, 800), 1, 0x0007)]
+    events += [read(in_period(starts, k, 1300), 5) for k in (2, 5, 8, 9, 11, 13, 15, 17, 19, 21, 25)]
+
+    model.SATURATIONS.clear()
+    timeline.Run(beats, [dict(e) for e in events]).simulate()
+    for module, (low, high) in model.SATURATIONS.rotators().items():
+        if module != "fft_rotate_j" and not (low and high):
+            raise SystemExit(f"dc_nyquist: {module} saturates {low} times low and {high} high")
+    model.SATURATIONS.clear()
     return beats, events
 
 
@@ -165,8 +194,77 @@ def run_sync_offsets():
     return beats, events
 
 
+BOUNDARY_FIRST = 24
+BOUNDARY_EDGES = range(-6, 4)
+BOUNDARY_VALUES = [(1, 0x0005), (1, 0x0007), (3, 0x0003), (3, 0x0005), (2, 0x0C02),
+                   (2, 0x0C00), (1, 0x0003), (1, 0x0007), (3, 0x0007), (3, 0x0005)]
+
+
+def boundary_writes(starts, first):
+    """Timed writes whose core copy lands on each edge from 6 before to 3 after
+    the shadow load at the end of cycle 0, each once in the shorter and once in
+    the longer half of the crossing latency.
+
+    Returns the writes and the periods they straddle.
+    """
+    middle = sum(timeline.COPY_LATENCY_PS) / 2
+    wanted = {(edge, longer) for edge in BOUNDARY_EDGES for longer in (False, True)}
+    events = []
+    periods = []
+    k = first
+    while wanted:
+        if k + 2 >= len(starts):
+            raise SystemExit(f"register_changes: {len(wanted)} boundary cases left at period {k}")
+        # the shadow load is the edge that ends cycle 0, the edge of the period start
+        load = starts[k]
+        options = {}
+        for cycle in range(load - 60, load):
+            try:
+                last_ps, copy_edge = timeline.timed_write(cycle)
+            except ValueError:
+                continue
+            latency = timeline.core_edge_ps(copy_edge) - last_ps
+            case = (copy_edge - load, latency > middle)
+            if case in wanted:
+                options.setdefault(case, cycle)
+        if options:
+            case = min(options)
+            wanted.discard(case)
+            address, value = BOUNDARY_VALUES[len(events) % len(BOUNDARY_VALUES)]
+            event = write(options[case], address, value)
+            event["timed"] = True
+            events.append(event)
+            periods.append(k)
+        k += 1
+    return events, periods
+
+
+def check_boundary_decisions(beats, events, periods):
+    """Each timed write must change the symbols of its period or of the two after
+    it when its copy is moved to the other side of the shadow load. An FFE
+    control reaches the symbols two periods later, through the update."""
+    result = timeline.Run(beats, [dict(e) for e in events], keep_states=True).simulate()
+    ordered = sorted(result.periods, key=lambda block: block["start"])
+    timed = [e for e in result.events if e.get("timed")]
+    for event, k in zip(timed, periods):
+        block = ordered[k]
+        early = event["copy_edge"] < block["start"]
+        moved = result.controls_at(event["copy_edge"] if early else event["copy_edge"] + 1)
+        if moved == block["controls"]:
+            raise SystemExit(f"register_changes: write at cycle {event['cycle']} changes no control")
+        outputs = []
+        for controls in (block["controls"], moved):
+            equalizer = copy.deepcopy(block["state"])
+            symbols = [equalizer.run_period(controls)[0]]
+            symbols += [equalizer.run_period(later["controls"])[0] for later in ordered[k + 1:k + 3]]
+            outputs.append(symbols)
+        if outputs[0] == outputs[1]:
+            raise SystemExit(f"register_changes: write at cycle {event['cycle']} decides no symbol")
+    model.SATURATIONS.clear()
+
+
 def run_register_changes():
-    beats = regular_beats(stream(26, seed=61))
+    beats = regular_beats(stream(64, seed=61))
     starts = period_starts(beats)
     events = start_events()
     changes = [
@@ -178,7 +276,14 @@ def run_register_changes():
     for k, offset, address, value in changes:
         events.append(write(in_period(starts, k, offset), address, value))
         events.append(read(in_period(starts, k, offset + 60), address))
-    events += [read(in_period(starts, k, 1300), 5) for k in (12, 24)]
+    events += [read(in_period(starts, k, 1300), 5) for k in (12, 23)]
+
+    # writes on the period boundary, decided by the exact crossing latency
+    timed, periods = boundary_writes(starts, BOUNDARY_FIRST)
+    events += timed
+    beats = beats[:(periods[-1] + 3) * model.BLOCK]
+    check_boundary_decisions(beats, events, periods)
+    events += [read(in_period(starts, periods[-1] + 1, 1300), 5)]
     return beats, events
 
 
@@ -375,7 +480,11 @@ def write_run(name, beats, events):
                   for cycle, tuser, tdata in result.expect) + "\n")
 
     flags = 1
-    info = [len(beats), len(ordered), len(result.expect), end, result.first_valid, flags, 0, 0]
+    phases = [0, 0]
+    if any(e.get("timed") for e in ordered):
+        flags |= 8
+        phases = [timeline.RING_FIRST_EDGE_PS, timeline.CORE_PERIOD_PS]
+    info = [len(beats), len(ordered), len(result.expect), end, result.first_valid, flags] + phases
     (OUTPUT / f"{name}.info.hex").write_text("\n".join(f"{v:08x}" for v in info) + "\n")
     result.end = end
     return result
@@ -384,7 +493,7 @@ def write_run(name, beats, events):
 def main():
     names = sys.argv[1:] or list(RUNS)
     for name in names:
-        model.SATURATIONS.counts.clear()
+        model.SATURATIONS.clear()
         beats, events = RUNS[name]()
         result = write_run(name, beats, events)
         masked = sum(1 for read_event in result.reads if read_event[3] == 0)
@@ -392,6 +501,9 @@ def main():
               f"end {result.end:6d}  first {result.first_valid:6d}  "
               f"reads {len(result.reads):3d} (free {masked})  "
               f"saturations {model.SATURATIONS.counts or 'none'}")
+        rotators = {module: sides for module, sides in model.SATURATIONS.rotators().items() if any(sides)}
+        if rotators:
+            print(f"{'':20s} rotator saturations (low, high) {rotators}")
 
 
 if __name__ == "__main__":

@@ -60,7 +60,7 @@ edc5158 and signed off by `make signoff`. Timing is at the slow corner
 | DRC and LVS | clean, no waiver | DRC (49 min, no marker) and LVS pass | sign-off, flow run 11 |
 | Size | about 32,000 cells planned | 95,116 synthesized cells at 24 feedback taps (planned size corrected); 95,114 by sign-off's count, bar 96,000 | flow run 11 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | `signoff run --only coverage`, in `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control | sign-off `mutants`, run 11 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | `signoff run --only mutants`, in `make ci` |
 
 
 ## Use
@@ -120,19 +120,17 @@ be a link to a cache folder.
 The list below holds what the checks showed or left out, besides the open
 items of `signoff/pending`.
 
-- Four mutants of the frozen RTL's draw survive the top-level bench. One
-  sticks the read enable of the coefficient memory at 1, which changes no
-  output because every read is sampled two cycles after its address. One
-  makes the ring resend the register bundle continuously, which only moves
-  the cycle in which a copy lands; the ring unit bench counts bundle
-  transfers and catches it. One removes the reset of
-  `u_dfe.loop_reference_code_q`: the prepare clock runs while the reset is
-  asserted and loads the register before any symbol, and it is read only
-  with the training flag that is loaded beside it, so no test can tell it
-  apart. One takes a saturation branch out of `fft_product_sum`: the top-level
-  runs never saturate a rotator (the model's saturation counters show none
-  in the eleven runs), while the engine unit bench, whose full-scale passes
-  do, fails with either branch removed by hand.
+- Two mutants of the frozen RTL's draw survive the top-level bench, and
+  neither can change an output. One holds the read enable of the coefficient
+  memory at 1, so that a write also drives the written word onto the macro's
+  output. The read-data register takes that word in the cycle after the
+  write, which corresponds to no read, because the spectral unit uses the
+  memory's data only two cycles after a read was issued, so the word never
+  enters a product or an update. The other removes the reset of
+  `u_dfe.loop_reference_code_q`. The register is loaded at every edge of the
+  prepare clock together with `loop_train_q`, which is reset, and the slicer
+  selects it only while that flag is 1, so the value it holds before its
+  first load never reaches a decision.
 - The decision copies are not on one local branch of the clock tree, as the
   clocking plan has them. They sit between x = 496 and 2,110 um next
   to the taps they serve, on about 20 leaf nets, 0.18 ns apart at the slow
@@ -145,9 +143,11 @@ items of `signoff/pending`.
   keep-out in the channel above `u_dly64`.
 - The frozen netlist's 95,114 cells (sign-off's count) leave 0.9% of the
   size bar of 96,000.
-- The vectors keep every register change at least 150 cycles away from a
-  period boundary, so the exact crossing latency never decides which period a
-  value applies to. That boundary case is specified but not simulated.
+- The bench run `register_changes` holds twenty writes timed to the
+  testbench's clock phases, so that the core copy lands on each edge from six
+  before to three after the shadow load. The model places each copy by the
+  RTL's crossing latency. The extra clk cycle that a synchronizer can add in
+  silicon is not simulated.
 - A core reset can deliver the last status word to the ring a second time.
   The case is documented in the Ordos-EQ Interface.
 - SRAM timing rests on the kit's Liberty views of the macros.
