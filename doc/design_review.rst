@@ -124,8 +124,10 @@ The findings of the first review are listed in the following table.
      - High
      - ``u_dly64`` is R0 with its pins facing the later engine stages, at
        least 80 um below the pin edge of ``u_dly128``. No two pin edges face
-       one channel.
-     - Global-route overflow of the first routed run.
+       one channel. Superseded by the move of ``u_dly64`` to the south row
+       (section 4).
+     - Global-route overflow of the first routed run; runs 11 and 12
+       (``runs/closure.rst``).
    * - R12
      - The kit has no full-adder cell, so the DFE costs 320 to 400 cells a
        tap, not the planned 265.
@@ -179,3 +181,59 @@ for the plan as it stood.
        the shadows take the reset defaults with all adaptation off.
      - Bench run ``ring_reset`` (ring released late after a core reset);
        gate-level runs from random states.
+
+4. Move of ``u_dly64``
+======================
+
+At closure ``u_dly64`` moved from the channel under ``u_dly128`` to the south
+row in MX, east of ``u_spec`` (``runs/closure.rst``). The move was reviewed
+against the hand-off sheet before the run that uses it, by a reviewer who had
+no part in it, on the placed database of run 13. Areas, the frozen outline,
+keep-outs, pins, the read-data registers, the DFE region, the SRAM grid and
+the SRAM read budget held. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The engine's clock-gate enable ``step`` is decoded from
+       ``u_sequencer.cycle`` and drives the gate and both delay memories'
+       controls on one net, now 1,499 um long (0.267 pF). With ideal
+       clocks its gating check has 1.094 ns against 2.072 ns in run 12, and
+       the gate is clocked about 2.9 ns before the sequencer's registers once
+       the tree is built, which projects -0.9 to -1.5 ns before repair.
+     - High
+     - The lasting fix is in the RTL: decode ``step`` one cycle early and
+       register a copy beside the gate and each delay memory. The RTL is
+       frozen, so run 13 relies on the tree stage's repair, which closed the
+       same path from -1.025 ns to +0.053 ns in run 12.
+     - Run 13, tree stage and sign-off (``runs/closure.rst``).
+   * - M2
+     - The specification and the macro script said that the engine stages
+       lie between the two delay memories, but stage 1 feeds stage 2
+       directly, so the move stretches that one hop to about 1,980 um.
+     - Low
+     - The specification says that stage 1 stays at ``u_dly128``'s pins and
+       stage 2 at ``u_dly64``'s, joined by two register stages. The hop
+       meets with ideal clocks (0.626, 1.618 and 0.352 ns).
+     - Run 13 placement report.
+   * - M3
+     - Documents still describe the old plan: the south-row gap to
+       ``u_dly64`` is 19.995 um after the 5 nm snap, not exactly two halos,
+       and the README and this record's R11 describe the channel.
+     - Low
+     - The texts are corrected, and R11 points here. The gap holds no rows.
+     - Document review.
+   * - M4
+     - The IR-drop sources of the sign-off configuration leave out the
+       easternmost VDD and VSS straps (x = 2,434.56 and 2,472.36 um), whose
+       drop is then read from farther sources.
+     - Low
+     - Both straps get sources at their two ends.
+     - Sign-off IR check of run 13.

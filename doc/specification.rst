@@ -707,35 +707,36 @@ utilization of 53%, as OpenROAD's floorplan counts it. For flow run 4 this is
 18.3 Macros and regions
 -----------------------
 
-The SRAMs are placed along the data flow. The window memory, the delay pair of
-the transform engine and the coefficient memory form the north row, west to
-east, all in R0 so that their pins face the logic below them. ``u_dly64`` sits
-under ``u_dly128``, 80 um below its pin edge, with its own pins facing the
-later engine stages. The reorder buffer and the spectrum memory sit on the
-south edge in MX, their pins facing north, with the buffer starting at
+The SRAMs are placed along the data flow. The window memory, the longer
+delay memory of the transform engine and the coefficient memory form the north
+row, west to east, all in R0 so that their pins face the logic below them. The
+reorder buffer, the spectrum memory and the shorter delay memory ``u_dly64``
+form the south row in MX, their pins facing north, with the buffer starting at
 x = 480 um so that the stream pins, the input port and the DFE's output
-registers lie west of it. Every macro has a 10 um halo, no macro stands within
-80 um of another macro's pin edge, and no two pin edges face one channel.
+registers lie west of it. The engine's first stage stays at ``u_dly128``'s
+pins and its second stage at ``u_dly64``'s, joined by two register stages
+across the core, and every macro's pins face open logic. Every macro has a
+10 um halo, no macro stands within 80 um of another macro's pin edge, and no
+two pin edges face one channel. The south row's gaps are two halos wide (less
+the 5 nm of the manufacturing grid), so they hold no rows.
 
-The 80 um channel between ``u_dly128`` and ``u_dly64`` is open only at its
-two ends, and only ``u_dly128``'s pins face it. Its data flow is the delay
-line's own: the write data and address come from the first engine stage's
-delay-line registers, and the read data goes back to the same stage, which
-lies beyond the channel's ends and under ``u_dly64``. The channel therefore
-holds only ``u_dly128``'s read-data and write-data registers and their wires,
-and ``u_dly64`` stays where it is, with its pins facing the later engine
-stages in the open core below it. A soft placement blockage over the channel
-keeps other logic out of global placement, and cells left in it by the
-placer's overflow are moved beyond its nearer end before legalization. The
-first pass of the frozen netlist (run 11) had no blockage, and the placer put
-the partial sums of DFE taps 19 and 20 on both sides of ``u_dly64``, so their
-nets ran round the macro and missed setup by 1.988 ns.
+``u_dly64`` was first placed under ``u_dly128``, 80 um below its pin edge.
+That made a channel open only at its two ends, which only ``u_dly128``'s pins
+faced. The first pass of the frozen netlist (run 11) let the placer fill it
+with the partial sums of DFE taps 19 and 20, whose nets then ran round
+``u_dly64`` and missed setup by 1.988 ns. Run 12 kept the channel for
+``u_dly128``'s own read-data and write-data registers, with a soft blockage
+over the rest, but their nets to the first engine stage could not leave the
+channel, and global routing overflowed 836 times over the two macros. The
+delay line's data flow needs the first engine stage at ``u_dly128``'s pins,
+so ``u_dly64`` moved to the south row. Should a future plan make such a
+channel again, the flow puts a soft blockage over it, and the floorplan check
+fails if a cell of any other unit lies in it.
 
 Every SRAM's read data is registered at once, so each read-data register is
 placed by script in the rows in front of its macro's pins, as near to its own
 pin as the rows allow, and is fixed through global placement. ``u_dly128``'s
-write-data registers are placed the same way in its channel. The floorplan
-check fails if a cell of any other unit lies in a macro channel.
+write-data registers are placed the same way.
 
 The DFE's decision loop (the decision copies, the loop-operand copies, the
 partial-sum chain, the tap multiples and tap history, the slicer, and every

@@ -69,7 +69,7 @@ set plan {
     u_win    {RM_IHPSG13_1P_256x32_c2_bm_bist R0 north}
     u_dly128 {RM_IHPSG13_1P_64x64_c2_bm_bist  R0 north}
     u_coef   {RM_IHPSG13_1P_256x48_c2_bm_bist R0 north}
-    u_dly64  {RM_IHPSG13_1P_64x64_c2_bm_bist  R0 inner}
+    u_dly64  {RM_IHPSG13_1P_64x64_c2_bm_bist  MX south}
     u_buf    {RM_IHPSG13_2P_256x32_c2_bm_bist MX south}
     u_spec   {RM_IHPSG13_1P_256x32_c2_bm_bist MX south}
 }
@@ -98,17 +98,14 @@ dict for {unit entry} $plan {
         [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# West to east order of the north row, and u_dly64 under u_dly128.
-set order {}
-foreach unit {u_win u_dly128 u_coef} {
-    lappend order [[[dict get $macros $unit] getBBox] xMin]
+# West to east order of both rows.
+foreach {row units} {north {u_win u_dly128 u_coef} south {u_buf u_spec u_dly64}} {
+    set order {}
+    foreach unit $units {
+        lappend order [[[dict get $macros $unit] getBBox] xMin]
+    }
+    result ${row}_row_order [expr {$order eq [lsort -integer $order]}] [join $units ", "]
 }
-result north_row_order [expr {$order eq [lsort -integer $order]}] "u_win, u_dly128, u_coef"
-set upper [[dict get $macros u_dly128] getBBox]
-set lower [[dict get $macros u_dly64] getBBox]
-set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
-result delay_channel [expr {$channel >= $pin_edge_keepout && [$lower xMin] >= [$upper xMin] && [$lower xMax] <= [$upper xMax]}] \
-    [format "u_dly64 %.1f um under the pins of u_dly128" $channel]
 
 # ------------------------------------------------------------------------------
 # Keep-outs

@@ -123,7 +123,8 @@ sources.VDD = [
     ["TopMetal1", 1905.36, 9.34], ["TopMetal1", 1905.36, 1215.38], ["TopMetal1", 1980.96, 9.34], ["TopMetal1", 1980.96, 1215.38],
     ["TopMetal1", 2056.56, 9.34], ["TopMetal1", 2056.56, 1215.38], ["TopMetal1", 2132.16, 9.34], ["TopMetal1", 2132.16, 1215.38],
     ["TopMetal1", 2207.76, 9.34], ["TopMetal1", 2207.76, 1215.38], ["TopMetal1", 2283.36, 9.34], ["TopMetal1", 2283.36, 1215.38],
-    ["TopMetal1", 2358.96, 9.34], ["TopMetal1", 2358.96, 1215.38]]
+    ["TopMetal1", 2358.96, 9.34], ["TopMetal1", 2358.96, 1215.38],
+    ["TopMetal1", 2434.56, 9.34], ["TopMetal1", 2434.56, 1215.38]]
 sources.VSS = [
     ["TopMetal1", 53.16, 8.93], ["TopMetal1", 53.16, 1215.38], ["TopMetal1", 128.76, 8.93], ["TopMetal1", 128.76, 1215.38],
     ["TopMetal1", 204.36, 8.93], ["TopMetal1", 204.36, 1215.38], ["TopMetal1", 279.96, 8.93], ["TopMetal1", 279.96, 1215.38],
@@ -140,4 +141,5 @@ sources.VSS = [
     ["TopMetal1", 1867.56, 8.93], ["TopMetal1", 1867.56, 1215.38], ["TopMetal1", 1943.16, 8.93], ["TopMetal1", 1943.16, 1215.38],
     ["TopMetal1", 2018.76, 8.93], ["TopMetal1", 2018.76, 1215.38], ["TopMetal1", 2094.36, 8.93], ["TopMetal1", 2094.36, 1215.38],
     ["TopMetal1", 2169.96, 8.93], ["TopMetal1", 2169.96, 1215.38], ["TopMetal1", 2245.56, 8.93], ["TopMetal1", 2245.56, 1215.38],
-    ["TopMetal1", 2321.16, 8.93], ["TopMetal1", 2321.16, 1215.38], ["TopMetal1", 2396.76, 8.93], ["TopMetal1", 2396.76, 1215.38]]
+    ["TopMetal1", 2321.16, 8.93], ["TopMetal1", 2321.16, 1215.38], ["TopMetal1", 2396.76, 8.93], ["TopMetal1", 2396.76, 1215.38],
+    ["TopMetal1", 2472.36, 8.93], ["TopMetal1", 2472.36, 1215.38]]

@@ -9,7 +9,7 @@ set macro_plan {
     u_win    {RM_IHPSG13_1P_256x32_c2_bm_bist R0}
     u_dly128 {RM_IHPSG13_1P_64x64_c2_bm_bist  R0}
     u_coef   {RM_IHPSG13_1P_256x48_c2_bm_bist R0}
-    u_dly64  {RM_IHPSG13_1P_64x64_c2_bm_bist  R0}
+    u_dly64  {RM_IHPSG13_1P_64x64_c2_bm_bist  MX}
     u_buf    {RM_IHPSG13_2P_256x32_c2_bm_bist MX}
     u_spec   {RM_IHPSG13_1P_256x32_c2_bm_bist MX}
 }
@@ -70,15 +70,16 @@ if {$north_gap < $row_gap} {
     error [format "north row needs %.1f um more core width" [expr {2 * ($row_gap - $north_gap)}]]
 }
 
-# u_dly64 faces the same way as u_dly128, with its top edge one keep-out below
-# the pin edge of u_dly128, so only u_dly128's pins face that channel.
 set dly128_y [expr {$core_y1 - $dly_h}]
-set dly64_y  [expr {$dly128_y - $pin_edge_keepout - $dly_h}]
 
-# South row, flush with the bottom of the core, pins facing north.
-set buf_x  $buf_west
-set spec_x [expr {$buf_x + $buf_w + $row_gap}]
-if {$spec_x + $spec_w > $core_x1} {
+# South row, flush with the bottom of the core, pins facing north, with u_dly64
+# east of u_spec, so that the engine stages lie between the two delay
+# memories and both face open logic.
+lassign [macro_size u_dly64] dly64_w dly64_h
+set buf_x   $buf_west
+set spec_x  [expr {$buf_x + $buf_w + $row_gap}]
+set dly64_x [expr {$spec_x + $spec_w + $row_gap}]
+if {$dly64_x + $dly64_w > $core_x1} {
     error "south row runs past the east edge of the core"
 }
 
@@ -86,7 +87,7 @@ set positions [dict create \
     u_win    [list $win_x  [expr {$core_y1 - $win_h}]] \
     u_dly128 [list $dly_x  $dly128_y] \
     u_coef   [list $coef_x [expr {$core_y1 - $coef_h}]] \
-    u_dly64  [list $dly_x  $dly64_y] \
+    u_dly64  [list $dly64_x $core_y0] \
     u_buf    [list $buf_x  $core_y0] \
     u_spec   [list $spec_x $core_y0]]
 
@@ -113,30 +114,37 @@ dict for {unit plan} $macro_plan {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ------------------------------------------------------------------------------
-# Channel above u_dly64
+# Macro channels
 # ------------------------------------------------------------------------------
-# u_dly128's pins face the 80 um channel between it and u_dly64, which is
-# closed below by u_dly64 and open only at its two ends. Data flow gives the
-# channel no logic but u_dly128's own: its read-data and write-data
-# registers, which sram_registers.tcl places in front of its pins, and their
-# wires. The first engine stage that reads them lies outside, beyond the
-# channel's ends and under u_dly64, where u_dly64's own pins face. Run 11
-# left the channel open and the placer filled it with the partial sums of
-# DFE taps 19 and 20, whose nets then ran round u_dly64 (-1.988 ns). A soft
-# blockage over the whole channel keeps global placement out of it, and still
-# lets the clock tree and repair put buffers for the registers there.
-proc channel_box {upper lower} {
-    set top [$upper getBBox]
-    set bottom [$lower getBBox]
-    return [list [expr {max([$top xMin], [$bottom xMin])}] [$bottom yMax] \
-                 [expr {min([$top xMax], [$bottom xMax])}] [$top yMin]]
-}
-set macro_channels [dict create u_dly128 [channel_box [dict get $macros u_dly128] [dict get $macros u_dly64]]]
-dict for {owner box} $macro_channels {
-    set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setSoft
-    puts [format "channel of %s: soft blockage %.2f %.2f %.2f %.2f um" $owner \
-        {*}[lmap v $box {expr {double($v) / $dbu}}]]
+# A macro whose pins face another macro across less than two keep-outs makes
+# a channel open only at its ends. Such a channel gets a soft blockage, so
+# that global placement leaves it to the facing macro's own registers, which
+# sram_registers.tcl places there. The plan above leaves no such channel: run
+# 11 had u_dly64 under u_dly128, the placer filled that channel with the
+# partial sums of DFE taps 19 and 20, whose nets ran round u_dly64 (-1.988 ns),
+# and with the channel kept for u_dly128's registers their nets could not
+# leave it (run 12: global route overflow of 836 over the two macros).
+set channel_depth [expr {round(2 * $pin_edge_keepout * $dbu)}]
+dict for {unit inst} $macros {
+    set box [$inst getBBox]
+    dict for {other other_inst} $macros {
+        if {$other eq $unit} continue
+        set other_box [$other_inst getBBox]
+        set x0 [expr {max([$box xMin], [$other_box xMin])}]
+        set x1 [expr {min([$box xMax], [$other_box xMax])}]
+        if {$x1 <= $x0} continue
+        if {[$inst getOrient] eq "R0"} {
+            set channel [list $x0 [$other_box yMax] $x1 [$box yMin]]
+        } else {
+            set channel [list $x0 [$box yMax] $x1 [$other_box yMin]]
+        }
+        set depth [expr {[lindex $channel 3] - [lindex $channel 1]}]
+        if {$depth <= 0 || $depth >= $channel_depth} continue
+        set blockage [odb::dbBlockage_create $block {*}$channel]
+        $blockage setSoft
+        puts [format "channel of %s: soft blockage %.2f %.2f %.2f %.2f um" $unit \
+            {*}[lmap v $channel {expr {double($v) / $dbu}}]]
+    }
 }
 
 # ------------------------------------------------------------------------------

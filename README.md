@@ -137,12 +137,6 @@ items of `signoff/pending`.
   corner. A trial branch of their own (run 11's tree, not in the flow) left
   them 0.13 ns apart and 0.8 ns later, and is held back until the copies are
   placed together.
-- The partial sums of taps 19 and 20 miss setup by about 2 ns at the slow
-  corner, because the placer split them across `u_dly64` and their nets are
-  routed round the macro (`runs/frozen_rtl.rst`). The floorplan needs a
-  keep-out in the channel above `u_dly64`.
-- The frozen netlist's 95,114 cells (sign-off's count) leave 0.9% of the
-  size bar of 96,000.
 - The bench run `register_changes` holds twenty writes timed to the
   testbench's clock phases, so that the core copy lands on each edge from six
   before to three after the shadow load. The model places each copy by the
