@@ -155,11 +155,13 @@ views: $(BUILD)/6_final.gds
 # ------------------------------------------------------------------------------
 # The own checks run on the final layout and on the parasitics that signoff
 # extracts, so they follow the signoff run, and both always run.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT   := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a passing run.
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb \
 		LOOP_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_GDS=$(BUILD)/6_final.gds || status=1; \
 	exit $$status

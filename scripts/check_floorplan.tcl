@@ -249,6 +249,9 @@ dict for {unit inst} $macros {
     }
 }
 
+if {[llength $channels] == 0} {
+    result macro_channels 1 "no two macros face each other across less than [expr {2 * $pin_edge_keepout}] um"
+}
 foreach entry $channels {
     lassign $entry owner macro channel
     lassign $channel cx0 cy0 cx1 cy1
