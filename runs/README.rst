@@ -8,7 +8,9 @@ Runs 1 to 4 were made with ``make place``, runs 5 to 7 with ``make cts`` and
 run 9 with ``make route``. Run 8 is timed by sign-off with its own
 extraction, run 9 by the flow's extraction at nominal RC, and run 10 is a
 whole ``make signoff`` on the layout of run 9. Run 11 is the frozen RTL
-through ``make views`` and ``make signoff``, timed by sign-off.
+through ``make views`` and ``make signoff``, timed by sign-off. Run 12 stopped
+at global routing, with the slack of its tree stage listed, and run 13 is the
+closure run through ``make signoff``.
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
@@ -31,4 +33,6 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 9    post_route_repair.rst  eco        -0.65     -4.65     +0.032     0         0    1,913,260   -0.23 ns
 10   eco_signoff.rst        sign-off   -0.85     -16.19    -0.0002    0         --   --          -0.46 ns
 11   frozen_rtl.rst         sign-off   -1.99     -28.46    +0.033     0         0    1,991,931   +0.09 ns
+12   closure.rst            grt        -0.42     -2.88     +0.040     836       --   1,979,023   +0.23 ns
+13   closure.rst            sign-off   -0.35     -1.91     +0.038     0         0    1,974,066   +0.17 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -1,0 +1,173 @@
+Closure of the frozen netlist
+=============================
+
+1. Starting point
+-----------------
+
+Run 11 (frozen RTL 2e92faa) left three classes open at sign-off: setup at the
+slow corner (-1.988 ns, 28 endpoints in the partial sums of DFE taps 19 and
+20), the slew and load of the same nets with one SRAM output at 64.7 fF, and
+two clock buffers of ``u_dfe.product_clk`` with a fanout of 16. The placer had
+split the two partial sums across ``u_dly64`` in the 80 um channel under
+``u_dly128``, so their nets ran round the macro. The decision loop met by
+0.094 ns at the slow corner, with its copies spread over 1.6 mm.
+
+2. Run 12
+---------
+
+Run 12 kept the macros and changed the placement:
+
+- a soft blockage over the channel under ``u_dly128``, with ``u_dly128``'s
+  read-data and write-data registers placed by script in front of its pins,
+  and every other cell moved out of the channel before legalization;
+- every SRAM's read-data registers placed by script in front of its pins;
+- a placement region for the DFE's decision loop (about 19,500 cells and
+  232,000 um2, found by query) in the south-west, for the wire-length
+  placement only;
+- a split of any clock net over the fanout limit, and a stop if one is left;
+- an antenna diode beside each input port's first gate.
+
+The channel then held only the 128 script-placed registers, and the floorplan
+check passed. The placement met +0.157 ns on the decision loop with ideal
+clocks and -0.18 ns overall, and the tree stage met the fanout limit without a
+split. Global routing then overflowed:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          245545        129978           52.93%             1 /  1 / 227
+   Metal3          432578        283286           65.49%             3 /  1 / 128
+   Metal4          607759         99843           16.43%             1 /  2 / 425
+   Metal5          640611        204246           31.88%             3 /  0 / 56
+   Total          1926493        717353           37.24%             8 /  4 / 836
+
+Of the 806 entries of the congestion report, 758 lie on edges without
+capacity over ``u_dly128`` and ``u_dly64``, and the nets named are the read
+data (378 entries), the write data (132) and the delay-line input (123) of
+``u_dly128``. The registers at ``u_dly128``'s pins must reach the first
+engine stage, which the placer put under ``u_dly64``, and the only way out of
+the channel was along it to its ends. The pocket itself was the fault, so
+``u_dly64`` moved to the south row (run 13).
+
+3. Run 13
+---------
+
+Run 13 moved ``u_dly64`` to the south row in MX, east of ``u_spec``, and kept
+every other change of run 12. The move was reviewed before the tree stage ran
+(findings M1 to M4 of the review record). No two macros face each other now,
+so no channel gets a blockage, and the floorplan check reads:
+
+.. code-block:: text
+
+   PASS north_row_order            u_win, u_dly128, u_coef
+   PASS south_row_order            u_buf, u_spec, u_dly64
+   PASS macro_channels             no two macros face each other across less than 160.0 um
+
+The same check, run on the placement of run 11, fails as it should:
+
+.. code-block:: text
+
+   FAIL channel u_dly128           784 x 80 um: 880 own cells, 678 of other units (u_dfe.g_tap[8].u_tap 144, u_dfe.g_sum[20].g_carry_save.u_adder.g_level[1] 87, ...)
+
+The decision loop's region holds 19,530 cells of 231,554 um2 in
+15.36..893.91 x 154.53..593.80 um. After the timing-driven placement that
+followed without it, 98% of those cells lie between x = 31 and 1,480 um and
+y = 37 and 718 um, against x = 449 to 2,450 um and y = 567 to 1,224 um in
+run 11. The 28 decision copies lie within x = 85 to 913 um and y = 272 to
+718 um in the final layout, against x = 484 to 2,098 um and y = 567 to
+971 um in run 11.
+
+Every SRAM's read data is registered in front of its pins, and the worst load
+on a read-data output is 9.36 fF (``u_coef`` ``A_DOUT[17]``, slow corner)
+against the limit of 64 fF, where run 11 had 64.7 fF on ``u_dly64``
+``A_DOUT[44]``. The tree stage met the fanout limit on every clock net without
+a split, and the global-route stage placed 51 input pin diodes.
+
+The stages gave the figures below, each from the stage's own report. From the
+routed stage on, the slow corner is timed with the extraction's capacitance
+times 1.12 and the fast corner times 0.88, as sign-off times them.
+
+=========================  =========  =========  ==========  ===========  ==========
+Stage                      Setup      TNS (ns)   Hold        Decision     Area (um2)
+                           slow (ns)             worst (ns)  loop (ns)
+=========================  =========  =========  ==========  ===========  ==========
+Placement (ideal clocks)   +0.02      0.00       --          +0.33        1,867,372
+Clock tree, before repair  -1.374     --         -1.229      +0.050       --
+Clock tree                 -0.021     -0.04      +0.040      +0.201       1,968,630
+Global route               -0.683     -90.44     +0.001      -0.029       1,971,700
+Detailed route             -0.394     --         -0.063      -0.038       1,971,880
+ECO round 1                -1.274     --         +0.026      +0.190       --
+ECO round 2 (final)        -0.355     --         +0.038      +0.168       1,974,066
+=========================  =========  =========  ==========  ===========  ==========
+
+Global route left no overflow (Metal2 54.6%, Metal3 58.8%, Metal4 15.6%,
+Metal5 27.1% of their resources), and detailed routing and both ECO rounds
+ended with no marker. The setup miss before the tree's repair was the engine's
+clock-gate enable (finding M1), which the repair closed.
+
+The ECO's repair holds every cell to its footprint, so it cannot resize a
+buffer. Round 1 added chains of ``sg13g2_buf_1`` fanout buffers, and after
+routing one of them drove 0.250 pF with a slew of 1.58 ns into the split
+unit (-1.274 ns). Round 2 repaired that on the extraction, but its own
+reroute left 18 endpoints short, the worst behind three ``sg13g2_buf_1``
+fanout buffers in a row:
+
+.. code-block:: text
+
+   Startpoint: u_spectral_unit.operand_b_re_q[7]$_DFF_P_
+   Endpoint:   u_spectral_unit.u_multiplier.rr_low_q[25]$_DFF_P_
+        6    0.053    0.342    0.335    4.708 ^ fanout42049/X (sg13g2_buf_1)
+        5    0.019    0.138    0.299    5.006 ^ fanout42048/X (sg13g2_buf_1)
+        8    0.037    0.239    0.305    5.311 ^ fanout42047/X (sg13g2_buf_1)
+                                        -0.355   slack (VIOLATED)
+
+4. Sign-off of run 13
+---------------------
+
+One ``make signoff`` on the layout of run 13 (flow of commit bd83cdb, 8
+threads) gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 204 s
+   OPEN  slack        38 of 39 items passed, 208 s
+           fail setup/func/slow_1p08V_125C: -0.35491 ns (at least 0), u_spectral_unit.operand_b_re_q[7]$_DFF_P_/Q
+           to u_spectral_unit.u_multiplier.rr_low_q[25]$_DFF_P_/D; 12 of 18570 endpoints miss, by 1.908 ns in all
+   FAIL  clocks       14 of 16 items passed, 350 s
+           fail slew/func/typ_1p20V_25C: 172.72 ps (at most 150), u_sequencer.update_enable$_DFF_PN0_/CLK; 1 of 9111 pins over
+   PASS  ir           2 of 2 items passed, 723 s
+   PASS  drc          3 of 3 items passed, 3009 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL ordos_eq (not signed off): 27 passed; failed: clocks; open: slack, record
+
+The project's own checks all passed (four-state reset, scan shift of all
+eight chains, decision-loop slack, TopMetal2, and the hand-off views). The
+figures before and after are listed below.
+
+====================================  ===========================  ===========================
+Figure                                Run 11                       Run 13
+====================================  ===========================  ===========================
+Setup, slow corner                    -1.988 ns, 28 endpoints      -0.355 ns, 12 endpoints
+Decision loop, slow / typ / fast      +0.094 / +2.781 / +4.259 ns  +0.168 / +2.869 / +4.331 ns
+Loop clock spread, slow / typ / fast  0.222 / 0.141 / 0.139 ns     0.200 / 0.125 / 0.118 ns
+Pins over slew                        20                           0
+Worst SRAM read-data load             64.7 fF (limit 64)           9.36 fF
+Clock nets over fanout 8              2                            0
+Clock pins over 150 ps slew           0                            1 (172.72 ps, typical)
+Hold, worst                           +0.033 ns                    +0.038 ns
+Power                                 114.05 mW                    113.12 mW
+IR drop, VDD / VSS                    0.61% / 0.53%                0.56% / 0.50%
+DRC markers                           0                            0
+====================================  ===========================  ===========================
+
+The loop's clock spread of run 11 is from the tree stage's estimate, since
+the check reported it only from this closure on.
+
+The one slow clock pin belongs to a clock gate of the sequencer whose leaf
+net ``clknet_3_1_1__052390_`` runs from its buffer at (548, 754) um to
+``u_sequencer.update_enable`` at (1258, 811) um, 0.28 pF of wire, while its
+three other sinks lie within 350 um of the buffer. The tree stage judged the
+net on placement estimates and did not split it.
+
+Nothing was checked beyond the run: the release bars were not run, since
+items are open.

@@ -11,21 +11,24 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq (flow run 11, frozen RTL): SRAMs in dark grey, cell density in blue, pins in red](runs/route_2.png)
+![Routed ordos_eq (flow run 13): SRAMs in dark grey, cell density in blue, pins in red](runs/route_3.png)
 
-**Status: not signed off.** The RTL is frozen at commit 2e92faa (section
-"RTL freeze"). Its first pass through the flow (run 11) routed without a
-marker and went through one whole `make signoff`. It passed every function,
-logic, layout, DRC (49 min, no marker), LVS, power (114.05 mW), IR and hold
-check, and the decision loop meets at every corner (+0.094 ns slow). Open
-are setup at the slow corner (-1.988 ns in the partial sums of taps 19 and
-20, which the placer split across `u_dly64`), the slew of the same nets, one
-SRAM output load 0.7 fF over and two clock buffers with a fanout of 16.
-The run's verdict was `SIGNOFF FAIL` through the clock check's pending row,
-under which nothing failed any more; the row is removed, and the clock check
-then passes.
-Every open item is listed in `signoff/pending` with its figure, and `runs/`
-has the records.
+**Status: not signed off.** The frozen RTL (commit 2e92faa) went through the
+closure flow as run 13 (flow of commit bd83cdb) and one whole `make signoff`.
+The verdict is `SIGNOFF FAIL` with 27 checks passed, among them DRC (50 min,
+no marker), LVS, equivalence, electrical (slew, load and fanout everywhere),
+power (113.12 mW), IR (0.56% VDD, 0.50% VSS) and hold at every corner, and
+every own check passes, the decision loop at +0.168 ns slow. Three items
+are open, each with its figure in `signoff/pending`:
+
+- setup at the slow corner, -0.355 ns on 12 endpoints in the spectral
+  unit's multiplier and the engine's twiddle rotator, behind chains of weak
+  fanout buffers that the post-route repair inserted and could not resize;
+- one clock pin of 9,111 with a slew of 172.72 ps at the typical corner
+  (limit 150), at the end of a 700 um leaf net of a sequencer clock gate;
+- the run record, which is written only from a run that passes.
+
+`runs/closure.rst` records the closure runs, and nothing has been released.
 
 ## RTL freeze
 
@@ -38,30 +41,31 @@ the starting utilization on whole rows is 52.5%.
 
 ## Targets and results
 
-The targets of the hand-off sheet are listed below with the latest measured
-figure and the run that gave it. Flow runs are numbered as in `runs/README.rst`;
-run 11 is the frozen RTL of commit 2e92faa, taken through the flow of commit
-edc5158 and signed off by `make signoff`. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty unless stated.
+The targets of the hand-off sheet are listed below with the measured figure
+of run 13, the frozen RTL of commit 2e92faa taken through the flow of commit
+bd83cdb and signed off by `make signoff`, unless another source is named.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns setup
+uncertainty unless stated.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | -1.988 ns, 28 of 18,569 endpoints, all in the partial sums of taps 19 and 20 (-0.036 ns after the clock tree) | sign-off, flow run 11 |
-| Hold | slow and fast corners, 50 ps uncertainty | met at every corner and mode | sign-off, flow run 11 |
-| Decision loop | positive setup slack at each corner, own path group | +0.094 ns slow, +2.781 ns typical, +4.259 ns fast | `decision_loop_slack` on sign-off's parasitics, run 11 |
-| Ring clock | 25 MHz, asynchronous | +16.82 ns | sign-off, flow run 11 |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **-0.355 ns**, 12 of 18,570 endpoints, -1.908 ns in all (-0.021 ns after the clock tree); typical +1.640 ns, fast +2.294 ns | sign-off, run 13 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.038 ns worst (fast corner), met in both modes at every corner | sign-off, run 13 |
+| Decision loop | positive setup slack at each corner, own path group | +0.168 ns slow, +2.869 ns typical, +4.331 ns fast (run 11: +0.094, +2.781, +4.259) | `decision_loop_slack` on sign-off's parasitics, run 13 |
+| Ring clock | 25 MHz, asynchronous | +16.98 ns | sign-off, run 13 |
 | Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`) | bench run `workload` |
-| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 11 |
-| Outline | 2:1, long side south, 53% starting utilization | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | flow run 11 |
-| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan checks pass | `scripts/check_floorplan.tcl` in `make ci` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 11 |
-| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 11 |
-| Static IR drop | at most 3% per rail | 0.61% VDD, 0.53% VSS | sign-off, flow run 11 |
-| DRC and LVS | clean, no waiver | DRC (49 min, no marker) and LVS pass | sign-off, flow run 11 |
-| Size | about 32,000 cells planned | 95,116 synthesized cells at 24 feedback taps (planned size corrected); 95,114 by sign-off's count, bar 96,000 | flow run 11 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | `signoff run --only coverage`, in `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | `signoff run --only mutants`, in `make ci` |
-
+| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 13 |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | sign-off goals, run 13 |
+| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan and view checks pass | `check_floorplan` in `make ci`; `check-views`, run 13 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 13 |
+| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 13 |
+| Electrical | kit's slew, load and fanout limits | met at every corner; worst SRAM read-data load 9.36 fF of 64 | sign-off, run 13 |
+| Clock slew | 150 ps at every clock pin | **172.72 ps** at one of 9,111 pins, typical corner | sign-off `clocks`, run 13 |
+| Static IR drop | at most 3% per rail | 0.56% VDD, 0.50% VSS | sign-off, run 13 |
+| DRC and LVS | clean, no waiver | DRC (50 min, no marker) and LVS pass | sign-off, run 13 |
+| Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 13 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 13 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 13 |
 
 ## Use
 
@@ -131,12 +135,26 @@ items of `signoff/pending`.
   prepare clock together with `loop_train_q`, which is reset, and the slicer
   selects it only while that flag is 1, so the value it holds before its
   first load never reaches a decision.
-- The decision copies are not on one local branch of the clock tree, as the
-  clocking plan has them. They sit between x = 496 and 2,110 um next
-  to the taps they serve, on about 20 leaf nets, 0.18 ns apart at the slow
-  corner. A trial branch of their own (run 11's tree, not in the flow) left
-  them 0.13 ns apart and 0.8 ns later, and is held back until the copies are
-  placed together.
+- The decision loop's launching and capturing registers (230, under five
+  clock gates of the DFE) are not on one local branch of the core tree, as
+  the clocking plan has them: the five gates hang on four leaf nets of the
+  core tree. Their placement is now compact (the 28 copies lie within
+  830 x 450 um in the south-west), and their clock arrivals spread over
+  0.200 ns at the slow corner, 0.125 ns typical and 0.118 ns fast (run 13).
+  Hanging the gates on one net would undo the balancing that the tree
+  builder put between their subtrees, which differ in size, and was not
+  tried.
+- The engine's clock-gate enable `step` is decoded from the sequencer's
+  cycle count and drives the gate and both delay memories on one net. The
+  gate is clocked about 2.9 ns before the registers that launch `step`, so
+  this path relies on the tree stage's repair (run 13: -1.374 ns before it,
+  met after it). The lasting fix is in the RTL, which is frozen: decode
+  `step` a cycle early and register one copy beside the gate and each delay
+  memory.
+- The post-route repair holds every cell to its footprint, so it cannot
+  resize a buffer, and each of its rounds routes the whole block again. Run
+  13's first round left -1.274 ns behind a weak fanout buffer that its own
+  repair had inserted, and its second round -0.355 ns behind three more.
 - The bench run `register_changes` holds twenty writes timed to the
   testbench's clock phases, so that the core copy lands on each edge from six
   before to three after the shadow load. The model places each copy by the
