@@ -73,8 +73,8 @@ if {$north_gap < $row_gap} {
 set dly128_y [expr {$core_y1 - $dly_h}]
 
 # South row, flush with the bottom of the core, pins facing north, with u_dly64
-# east of u_spec, so that the engine stages lie between the two delay
-# memories and both face open logic.
+# east of u_spec. Stage 1 of the engine stays at u_dly128's pins and stage 2
+# at u_dly64's, and both memories face open logic.
 lassign [macro_size u_dly64] dly64_w dly64_h
 set buf_x   $buf_west
 set spec_x  [expr {$buf_x + $buf_w + $row_gap}]

@@ -5,9 +5,8 @@
 # Every SRAM's read data is registered at once, so each read-data register
 # (the register whose D input is an A_DOUT or B_DOUT net) is placed by this
 # script in the rows in front of its macro's pin edge, as near to its pin as
-# the rows allow, and not buffered. For u_dly128, whose pins face the channel
-# above u_dly64, the write-data registers (whose Q drives an A_DIN net) are
-# placed there too, so that the channel holds only u_dly128's own registers.
+# the rows allow, and not buffered. u_dly128's write-data registers (whose Q
+# drives an A_DIN net) are placed there too, beside its read-data registers.
 # The registers are FIRM through global placement, which then places the rest
 # around them, and PLACED again after it (global_place.tcl).
 #
