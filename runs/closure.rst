@@ -171,3 +171,30 @@ net on placement estimates and did not split it.
 
 Nothing was checked beyond the run: the release bars were not run, since
 items are open.
+
+5. Third attempt at setup
+-------------------------
+
+Setup at the slow corner had two attempts in full runs: the channel kept for
+``u_dly128``'s registers (run 12, stopped by global-route overflow) and the
+move of ``u_dly64`` (run 13, -1.988 ns to -0.355 ns). The third attempt was
+one more post-route round on run 13's routed database, in a session of its
+own and with 4 threads, in which the repair may resize cells as well as
+buffer them. It resized 13 cells, the three ``sg13g2_buf_1`` fanout buffers
+of the worst path among them, and the whole block was routed again without a
+marker. The round's own extraction, scaled per corner as sign-off scales it,
+gave:
+
+.. code-block:: text
+
+   corner   check          all decision_loop
+   slow     setup       -0.068      0.291
+   slow     hold         0.112      0.359
+   fast     hold         0.035      0.052
+   typical  hold          0.07      0.159
+
+One endpoint is left, the same path as before, now behind three
+``sg13g2_buf_2`` fanout buffers in a row (0.22 ns each). The ECO stage now
+runs such a round as its third, after the two that keep every footprint.
+This database was not signed off, and the flow with the third round has not
+run from the start, so the figures above are the ECO stage's own.

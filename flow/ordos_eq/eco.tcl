@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # The routed wires of repaired nets differ from their estimates, so setup is
 # repaired with a margin.
 set eco_setup_margin 0.1
-set eco_rounds       2
+set eco_rounds       3
 
 # The repair times the extraction, and nets that it creates or changes fall
 # back to wire load models (EST-0027). Placement estimates set as their source
@@ -28,8 +28,13 @@ set eco_rounds       2
 # A round repairs on the extraction, legalizes, removes every signal wire and
 # routes again from the guides. Removing only the wires of touched nets left
 # segments that the router refused (DRT-1010, non-orthogonal wire) on nets
-# whose cells had moved by a site. A second round follows only if the first
+# whose cells had moved by a site. Another round follows only if the last
 # left setup at the slow corner or hold at any corner short.
+#
+# The first two rounds hold every cell to its footprint. The third may resize
+# too: run 13's second round left -0.355 ns behind chains of sg13g2_buf_1
+# fanout buffers of its own repair, which a resize alone mends (-0.068 ns
+# after one such round on that database).
 proc timing_met {} {
     foreach corner {slow fast typical} {
         foreach delay {max min} {
@@ -43,16 +48,16 @@ proc timing_met {} {
     return 1
 }
 
-proc repair_round {round} {
+proc repair_round {round footprint} {
     global block reports filler_cells antenna_cell hold_margin eco_setup_margin
     remove_fillers
     global_route -start_incremental
 
     # Slew and load are repaired to 20% under their limits: the estimates read
     # short of the routed wires, and the first routed run left 16 pins over.
-    repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp -match_cell_footprint -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -allow_setup_violations
+    repair_design {*}$footprint -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_last_gasp {*}$footprint -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$footprint -allow_setup_violations
     detailed_placement
 
     set cleared 0
@@ -89,7 +94,7 @@ extract_corners 5_3_eco_before
 report_corners 5_3_eco_before
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    repair_round $round
+    repair_round $round [expr {$round < 3 ? "-match_cell_footprint" : ""}]
     # The router's patches are lost in extraction, so the database is saved first.
     save_stage 5_route
     extract_corners 5_route

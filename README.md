@@ -154,7 +154,10 @@ items of `signoff/pending`.
 - The post-route repair holds every cell to its footprint, so it cannot
   resize a buffer, and each of its rounds routes the whole block again. Run
   13's first round left -1.274 ns behind a weak fanout buffer that its own
-  repair had inserted, and its second round -0.355 ns behind three more.
+  repair had inserted, and its second round -0.355 ns behind three more. A
+  third round that may resize, run on that database alone, left -0.068 ns on
+  one endpoint by the stage's own extraction; the ECO stage now runs it as
+  its third round, which no full run has used yet.
 - The bench run `register_changes` holds twenty writes timed to the
   testbench's clock phases, so that the core copy lands on each edge from six
   before to three after the shadow load. The model places each copy by the
