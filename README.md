@@ -80,8 +80,8 @@ database and the floorplan check, and ends with a line `N passed, M failed`.
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis, floorplan, grid, scan, placement under `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS |
-| `make views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/flow/views/` |
-| `make signoff` | every stage from a clean build, then `signoff run` and the project's own checks |
+| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode and the pin plan under `build/flow/views/` |
+| `make signoff` | every stage from a clean build, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` from a passing run) |
 | `bash tests/bench/run.sh` | the testbench's eleven runs in Verilator |
 | `python3 -m model.selftest` | the reference model's self-checks |
 | `python3 -m model.schedule --check` | the cycle-exact schedule check |
