@@ -213,7 +213,8 @@ the SRAM read budget held. The findings are listed in the following table.
        register a copy beside the gate and each delay memory. The RTL is
        frozen, so run 13 relies on the tree stage's repair, which closed the
        same path from -1.025 ns to +0.053 ns in run 12.
-     - Run 13, tree stage and sign-off (``runs/closure.rst``).
+     - Run 13: -1.374 ns before the tree stage's repair, met after it and
+       at sign-off (``runs/closure.rst``).
    * - M2
      - The specification and the macro script said that the engine stages
        lie between the two delay memories, but stage 1 feeds stage 2
