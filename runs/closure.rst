@@ -80,7 +80,22 @@ run 11. The 28 decision copies lie within x = 85 to 913 um and y = 272 to
 Every SRAM's read data is registered in front of its pins, and the worst load
 on a read-data output is 9.36 fF (``u_coef`` ``A_DOUT[17]``, slow corner)
 against the limit of 64 fF, where run 11 had 64.7 fF on ``u_dly64``
-``A_DOUT[44]``. The tree stage met the fanout limit on every clock net without
+``A_DOUT[44]``. The final stage's report ``6_final.sram_loads.txt`` gives
+each SRAM's worst output load at each corner:
+
+.. code-block:: text
+
+   macro            corner   pin              load_fF  limit_fF
+   u_buf.u_sram     slow     B_DOUT[0]           6.50     64.00
+   u_coef.u_sram    slow     A_DOUT[17]          9.36     64.00
+   u_dly128.u_sram  slow     A_DOUT[28]          7.70     64.00
+   u_dly64.u_sram   slow     A_DOUT[13]          8.62     64.00
+   u_spec.u_sram    slow     A_DOUT[31]          8.03     64.00
+   u_win.u_sram     slow     A_DOUT[19]          8.31     64.00
+   u_coef.u_sram    fast     A_DOUT[17]          8.43     64.00
+   u_coef.u_sram    typical  A_DOUT[17]          8.86     64.00
+
+The fast and typical loads of the other macros lie between 6.19 and 8.21 fF. The tree stage met the fanout limit on every clock net without
 a split, and the global-route stage placed 51 input pin diodes.
 
 The stages gave the figures below, each from the stage's own report. From the
