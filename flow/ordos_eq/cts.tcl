@@ -228,6 +228,118 @@ foreach entry $sram_clocks {
         [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+# The tree builder leaves some register and macro clock pins at the far end of
+# a long wire: in run 13, a buffer of a sequencer clock gate drove a register
+# 766 um away, and the pin read 172.72 ps at the typical corner at sign-off
+# against the limit of 150. Every net that reaches a register's or a macro's
+# clock pin is read after the tree is built; the pins whose slew, placement
+# estimate at the worst corner, is over clock_slew_threshold move behind one
+# buffer at their centroid, so that the long wire ends on a buffer input. The
+# estimate reads about 15% above the routed slew at typical on that net.
+proc clock_load_slew {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return 0.0 }
+    return [get_property $pin slew_max]
+}
+
+# Nets that reach a register's or a macro's clock pin, the tree's and the
+# clock gates' own nets alike.
+proc clock_sink_nets {} {
+    set nets {}
+    foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] \
+                        [get_pins -quiet -hierarchical */B_CLK]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+    }
+    return [dict values $nets]
+}
+
+proc repair_clock_slew {threshold buffer_cell {passes 3}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set inserted 0
+        foreach net [clock_sink_nets] {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} continue
+            set loads {}
+            set worst 0.0
+            foreach iterm [clock_net_loads $net] {
+                set slew [clock_load_slew $iterm]
+                lappend loads [list $slew $iterm]
+                # Only register and macro clock pins are held to the limit.
+                if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} continue
+                if {$slew > $worst} { set worst $slew }
+            }
+            if {$worst <= $threshold} continue
+            # The register and macro pins over the threshold move behind one
+            # buffer at their centroid; the long wire then ends on its input.
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            set cell $buffer_cell
+            foreach entry $loads {
+                lassign $entry slew iterm
+                if {$slew <= $threshold} continue
+                if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} continue
+                lassign [$iterm getAvgXY] ok x y
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[[[$iterm getInst] getMaster] isBlock]} { set cell sg13g2_buf_16 }
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set n [llength $pins]
+            set cx [expr {$sx / $n / $dbu}]
+            set cy [expr {$sy / $n / $dbu}]
+            lassign [$driver getAvgXY] ok dx dy
+            set far_distance [expr {abs($cx * $dbu - $dx) + abs($cy * $dbu - $dy)}]
+            set name "clkslew_${pass}_${inserted}"
+            set result [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+                -location [list $cx $cy] -buffer_name $name -net_name "clknet_slew_${pass}_${inserted}"]
+            set buffer [sta::sta_to_db_inst $result]
+            if {$buffer eq "NULL"} {
+                error "clock slew buffer $name was not inserted on [$net getName]"
+            }
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            [[$buffer findITerm A] getNet] setSigType CLOCK
+            puts [format "clock slew: net %s worst %.3f ns, %d pins %.0f um from the driver, buffer at (%.0f, %.0f)" \
+                [$net getName] $worst $n [expr {double($far_distance) / $dbu}] $cx $cy]
+            incr inserted
+        }
+        incr total $inserted
+        if {$inserted == 0} break
+    }
+    return $total
+}
+
+# Sign-off's limit is 150 ps at the typical corner; the threshold is read at
+# the worst corner on placement estimates.
+set clock_slew_threshold 0.14
+puts "clock slew buffers: [repair_clock_slew $clock_slew_threshold $cts_sink_buffer 8]"
+detailed_placement
+estimate_parasitics -placement
+proc report_clock_pin_slews {count} {
+    set rows {}
+    foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */A_CLK] \
+                        [get_pins -quiet -hierarchical */B_CLK]] {
+        lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+    puts "worst clock pin slews (placement estimate, worst corner), of [llength $rows] pins:"
+    foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]] {
+        puts [format "  %6.3f ns  %s" {*}$row]
+    }
+}
+report_clock_pin_slews 5
+
 save_stage 4_1_cts
 
 # ------------------------------------------------------------------------------
