@@ -57,6 +57,21 @@ proc attach_diodes {detached} {
         [llength $detached] [expr {[llength $detached] - $lost}] $lost]
 }
 
+# Setup repair with the given margin. On run 14's ECO result, the repair at a
+# margin of 0.15 ns stopped with RSZ-0074 (no tree from the global routes of
+# a net that it had reached); the repair is then run again, on what the
+# stopped one left, at two thirds and at one third of the margin.
+proc repair_setup {footprint margin} {
+    foreach scale {1.0 0.667 0.333} {
+        set try [expr {$margin * $scale}]
+        if {![catch {repair_timing -setup -skip_last_gasp {*}$footprint -setup_margin $try} message]} {
+            return
+        }
+        puts "setup repair at a margin of [format %.3f $try] ns stopped: $message"
+    }
+    error "setup repair stopped at every margin"
+}
+
 # A round repairs on the extraction, legalizes, removes every signal wire and
 # routes again from the guides. Removing only the wires of touched nets left
 # segments that the router refused (DRT-1010, non-orthogonal wire) on nets
@@ -73,7 +88,7 @@ proc repair_round {round footprint {prefix 5_3_eco} {setup_margin ""}} {
     # short of the routed wires, and the first routed run left 16 pins over.
     set diodes [detach_diodes]
     repair_design {*}$footprint -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp {*}$footprint -setup_margin $setup_margin
+    repair_setup $footprint $setup_margin
     repair_timing -hold -hold_margin $hold_margin {*}$footprint -allow_setup_violations
     attach_diodes $diodes
     detailed_placement
