@@ -60,11 +60,7 @@ $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb flow/$(DESIGN)/route.tcl flow/lib/co
 $(BUILD)/eco.inputs: $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
-$(BUILD)/fix.inputs: $(BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/eco_common.tcl \
-		flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
-	$(stamp)
-
-$(BUILD)/final.inputs: $(BUILD)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 # ------------------------------------------------------------------------------
@@ -101,9 +97,6 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
-
-$(BUILD)/5_4_fix.odb: $(BUILD)/fix.inputs
-	$(OPENROAD) -log $(BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
