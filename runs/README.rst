@@ -9,8 +9,9 @@ run 9 with ``make route``. Run 8 is timed by sign-off with its own
 extraction, run 9 by the flow's extraction at nominal RC, and run 10 is a
 whole ``make signoff`` on the layout of run 9. Run 11 is the frozen RTL
 through ``make views`` and ``make signoff``, timed by sign-off. Run 12 stopped
-at global routing, with the slack of its tree stage listed, and run 13 is the
-closure run through ``make signoff``.
+at global routing, with the slack of its tree stage listed, and runs 13 and
+14 are closure runs through ``make signoff``, run 14 from an empty build
+folder.
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
@@ -35,4 +36,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 11   frozen_rtl.rst         sign-off   -1.99     -28.46    +0.033     0         0    1,991,931   +0.09 ns
 12   closure.rst            grt        -0.42     -2.88     +0.040     836       --   1,979,023   +0.23 ns
 13   closure.rst            sign-off   -0.35     -1.91     +0.038     0         0    1,974,066   +0.17 ns
+14   closure.rst            sign-off   -0.04     -0.04     +0.043     0         0    1,974,530   +0.21 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

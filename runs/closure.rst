@@ -213,3 +213,139 @@ One endpoint is left, the same path as before, now behind three
 runs such a round as its third, after the two that keep every footprint.
 This database was not signed off, and the flow with the third round has not
 run from the start, so the figures above are the ECO stage's own.
+
+6. Run 14
+---------
+
+Run 14 is the frozen RTL through the flow from a clean build folder, with
+two changes for the two classes that run 13 left open.
+
+Clock pin slew. After the tree is built, the tree stage reads every net that
+reaches a register's or a macro's clock pin, and moves the pins whose slew
+(placement estimate, worst corner) is over 0.14 ns behind one buffer at their
+centroid, so that a long wire ends on a buffer input (commit f1a7c05). On the
+tree of run 14, which is the same as run 13's, it put in 15 buffers, among
+them one for ``u_sequencer.update_enable`` 766 um from its tree buffer, and
+the worst clock pin estimate fell from 0.232 to 0.139 ns:
+
+.. code-block:: text
+
+   clock slew: net clknet_3_1_1__052390_ worst 0.200 ns, 1 pins 766 um from the driver, buffer at (1258, 811)
+   clock slew: net clknet_3_3_1_clk_regs worst 0.232 ns, 1 pins 685 um from the driver, buffer at (1159, 1183)
+   clock slew buffers: 15
+   worst clock pin slews (placement estimate, worst corner), of 9172 pins:
+      0.139 ns  u_dfe.in_first_q$_DFF_PN0_/CLK
+
+Post-route repair. The first round of the ECO stage of run 14, with the
+script of run 13, took the routed -0.314 ns to -1.252 ns, as run 13's first
+round had taken -0.394 to -1.274. The cause is the global-route stage's
+antenna diodes: the resizer counts a diode as a load, and 11 nets carried up
+to nine diodes each, so they read over the fanout limit of 8 with six or
+seven real loads. The repair buffered them on wire-load estimates
+(EST-0027, no parasitics for a new net), and once routed the new buffers
+drove up to 0.25 pF at a slew of 1.57 ns. Sign-off leaves diodes out of the
+fanout, and so does the repair now: the diodes are taken off their nets
+while it runs and put back after (commit 0e420e4). On the same routed
+database the first round then inserted no fanout buffer, and the ECO stage
+was run again from its start. Two trials on run 13's database had failed
+before the cause was found: removing the chains of fanout buffers inside the
+incremental route stopped the router (GRT-0703), and barring the two
+smallest buffers made the repair use a delay cell as a fanout buffer
+(-1.288 ns after the round).
+
+Each ECO round routes the whole block again, and the new wires move paths
+that had met. The three rounds left the figures below, each on endpoints
+other than those it had repaired. A stage of its own after the ECO stage,
+``5_4_fix`` (commits fd8bdc9 and 1dfaaf2), ran one more such round with
+resizing on the result of the ECO stage, on paths within 0.15 ns of the
+limit. Its setup repair stopped twice with RSZ-0074 (no tree from the global
+routes of a net), at 0.15 and 0.10 ns, and found nothing left to repair at
+0.05 ns; after the whole block was routed again the stage's extraction read
+-0.082 ns at the slow corner, worse than its input. The stage was taken out of
+the flow again (commit be92b8e), so the flow is the one that made run 14.
+Keeping the routed wires and routing only the touched nets was tried before
+that, on the second round's database: the router refused the kept wires into
+the SRAMs' and ports' off-grid pins (DRT-1010), and with those nets routed
+again too it began with 745,000 violations and did not reduce them, so the
+trial was stopped.
+
+=========================  =========  =========  ==========  ===========  ==========
+Stage                      Setup      TNS (ns)   Hold        Decision     Area (um2)
+                           slow (ns)             worst (ns)  loop (ns)
+=========================  =========  =========  ==========  ===========  ==========
+Placement (ideal clocks)   +0.02      0.00       --          --           1,867,372
+Clock tree, before repair  -1.367     --         -1.371      +0.050       --
+Clock tree                 -0.021     -0.04      +0.040      +0.201       1,970,332
+Global route               -0.675     -93.36     -0.000      -0.042       1,972,789
+Detailed route             -0.314     -7.19      -0.042      +0.010       1,972,914
+ECO 1, script of run 13    -1.252     --         --          -1.252       --
+ECO round 1                -0.059     --         +0.037      +0.181       --
+ECO round 2                -0.109     --         +0.035      +0.202       --
+ECO round 3                -0.038     -0.04      +0.043      +0.207       1,974,530
+=========================  =========  =========  ==========  ===========  ==========
+
+Global route left no overflow (Metal2 54.8%, Metal3 59.0%, Metal4 15.6%,
+Metal5 27.0%), and detailed routing and every ECO round ended with no
+marker. The worst path after the second round started at a DFE tap's
+``update_q[2]`` (``sg13g2_sdfrbpq_1`` driving 0.103 pF) and ended at the
+tap's ``coef_acc_q[22]``, -0.109 ns.
+
+7. Sign-off of run 14
+---------------------
+
+One ``make signoff`` on the layout of run 14 (flow of commit 0e420e4, 8
+threads, pending list with the slack row at the ECO stage's figure and the
+record row) gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 239 s
+   OPEN  slack        38 of 39 items passed, 242 s
+           fail setup/func/slow_1p08V_125C: -0.038241 ns (at least 0), u_spectral_unit.operand_a_re_q[1]$_DFF_P_/Q
+           to u_spectral_unit.u_multiplier.ri_high_q[23]$_DFF_P_/D; 1 of 18570 endpoints miss, by 0.03824 ns in all
+   PASS  clocks       16 of 16 items passed, 398 s
+   PASS  ir           2 of 2 items passed, 744 s
+   PASS  drc          3 of 3 items passed, 2740 s
+   SIGNOFF OPEN ordos_eq (not signed off): 28 passed; open: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+The clock-pin slew item reads ``88.031 ps (at most 150),
+u_sequencer.buf_b_rdata_q[24]$_DFF_P_/CLK; 0 of 9111 pins over``. The
+project's own checks all passed: four-state reset, scan shift of all eight
+chains, TopMetal2, the hand-off views, and the decision loop:
+
+.. code-block:: text
+
+   decision_loop slow       0.207   0.400
+   decision_loop fast       4.332   0.066
+   decision_loop typical    2.865   0.184
+   decision_loop registers: 28 capturing, 230 in all
+   decision_loop clock slow     arrival  3.348 to  3.590 ns, spread  0.242 ns
+   decision_loop clock fast     arrival  1.466 to  1.599 ns, spread  0.133 ns
+   decision_loop clock typical  arrival  2.142 to  2.295 ns, spread  0.153 ns
+
+====================================  ===========================  ===========================
+Figure                                Run 13                       Run 14
+====================================  ===========================  ===========================
+Setup, slow corner                    -0.355 ns, 12 endpoints      -0.038 ns, 1 endpoint
+Decision loop, slow / typ / fast      +0.168 / +2.869 / +4.331 ns  +0.207 / +2.865 / +4.332 ns
+Loop clock spread, slow / typ / fast  0.200 / 0.125 / 0.118 ns     0.242 / 0.153 / 0.133 ns
+Worst clock-pin slew, typical         172.72 ps (limit 150)        88.03 ps
+Worst SRAM read-data load             9.36 fF                      9.14 fF
+Hold, worst                           +0.038 ns                    +0.043 ns
+Power                                 113.12 mW                    113.31 mW
+IR drop, VDD / VSS                    0.56% / 0.50%                0.56% / 0.50%
+DRC markers                           0                            0
+====================================  ===========================  ===========================
+
+The loop's clock spread grew by 42 ps at the slow corner; the clock-slew
+buffers are the only change to the tree, and which of them sit above the
+loop's registers was not traced.
+
+Setup at the slow corner has now had these attempts in full runs or on
+routed databases: the channel blockage (run 12), the move of ``u_dly64``
+(run 13), a resizing ECO round (run 13's database, then run 14's third
+round), the diodes taken off during repair (run 14), kept wires (stopped)
+and a fourth whole-route round as a stage of its own (-0.082 ns). The miss
+stays in ``signoff/pending`` with its best figure, -0.038 ns on one
+endpoint. What was not run: the release bars, since items are open, and no
+``runs/signoff.csv`` was written.

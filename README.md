@@ -11,24 +11,25 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq (flow run 13): SRAMs in dark grey, cell density in blue, pins in red](runs/route_3.png)
+![Routed ordos_eq (flow run 14): SRAMs in dark grey, cell density in blue, pins in red](runs/route_4.png)
 
 **Status: not signed off.** The frozen RTL (commit 2e92faa) went through the
-closure flow as run 13 (flow of commit bd83cdb) and one whole `make signoff`.
-The verdict is `SIGNOFF FAIL` with 27 checks passed, among them DRC (50 min,
-no marker), LVS, equivalence, electrical (slew, load and fanout everywhere),
-power (113.12 mW), IR (0.56% VDD, 0.50% VSS) and hold at every corner, and
-every own check passes, the decision loop at +0.168 ns slow. Three items
-are open, each with its figure in `signoff/pending`:
+flow of commit 0e420e4 from an empty build folder as run 14, and one whole
+`make signoff`. The verdict is `SIGNOFF OPEN` with 28 checks passed, among
+them DRC (46 min, no marker), LVS, equivalence, clocks (worst clock-pin slew
+88 ps at typical), electrical (slew, load and fanout everywhere), power
+(113.31 mW), IR (0.56% VDD, 0.50% VSS) and hold at every corner, and every
+own check passes, the decision loop at +0.207 ns slow. Two items are open,
+each with its figure in `signoff/pending`:
 
-- setup at the slow corner, -0.355 ns on 12 endpoints in the spectral
-  unit's multiplier and the engine's twiddle rotator, behind chains of weak
-  fanout buffers that the post-route repair inserted and could not resize;
-- one clock pin of 9,111 with a slew of 172.72 ps at the typical corner
-  (limit 150), at the end of a 700 um leaf net of a sequencer clock gate;
+- setup at the slow corner, -0.038 ns on 1 of 18,570 endpoints, in the
+  spectral unit's multiplier. Each post-route repair round routes the whole
+  block again and moves paths by up to 0.11 ns, so the rounds (-0.059,
+  -0.109, -0.038 ns, and -0.082 ns for a fourth) do not converge on zero;
 - the run record, which is written only from a run that passes.
 
-`runs/closure.rst` records the closure runs, and nothing has been released.
+`runs/closure.rst` records the closure runs. Release 1.0 was not made, since
+its bars allow nothing open.
 
 ## RTL freeze
 
@@ -42,30 +43,30 @@ the starting utilization on whole rows is 52.5%.
 ## Targets and results
 
 The targets of the hand-off sheet are listed below with the measured figure
-of run 13, the frozen RTL of commit 2e92faa taken through the flow of commit
-bd83cdb and signed off by `make signoff`, unless another source is named.
+of run 14, the frozen RTL of commit 2e92faa taken through the flow of commit
+0e420e4 and signed off by `make signoff`, unless another source is named.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns setup
 uncertainty unless stated.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **-0.355 ns**, 12 of 18,570 endpoints, -1.908 ns in all (-0.021 ns after the clock tree); typical +1.640 ns, fast +2.294 ns | sign-off, run 13 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.038 ns worst (fast corner), met in both modes at every corner | sign-off, run 13 |
-| Decision loop | positive setup slack at each corner, own path group | +0.168 ns slow, +2.869 ns typical, +4.331 ns fast (run 11: +0.094, +2.781, +4.259) | `decision_loop_slack` on sign-off's parasitics, run 13 |
-| Ring clock | 25 MHz, asynchronous | +16.98 ns | sign-off, run 13 |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **-0.038 ns**, 1 of 18,570 endpoints, -0.038 ns in all (-0.021 ns after the clock tree); typical +1.628 ns, fast +2.278 ns | sign-off, run 14 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.043 ns worst (fast corner), met in both modes at every corner | sign-off, run 14 |
+| Decision loop | positive setup slack at each corner, own path group | +0.207 ns slow, +2.865 ns typical, +4.332 ns fast (run 11: +0.094, +2.781, +4.259) | `decision_loop_slack` on sign-off's parasitics, run 14 |
+| Ring clock | 25 MHz, asynchronous | +16.99 ns | sign-off, run 14 |
 | Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`) | bench run `workload` |
-| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 13 |
-| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | sign-off goals, run 13 |
-| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan and view checks pass | `check_floorplan` in `make ci`; `check-views`, run 13 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 13 |
-| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 13 |
-| Electrical | kit's slew, load and fanout limits | met at every corner; worst SRAM read-data load 9.36 fF of 64 | sign-off, run 13 |
-| Clock slew | 150 ps at every clock pin | **172.72 ps** at one of 9,111 pins, typical corner | sign-off `clocks`, run 13 |
-| Static IR drop | at most 3% per rail | 0.56% VDD, 0.50% VSS | sign-off, run 13 |
-| DRC and LVS | clean, no waiver | DRC (50 min, no marker) and LVS pass | sign-off, run 13 |
-| Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 13 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 13 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 13 |
+| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 14 |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | sign-off goals, run 14 |
+| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan and view checks pass | `check_floorplan` in `make ci`; `check-views`, run 14 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 14 |
+| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 14 |
+| Electrical | kit's slew, load and fanout limits | met at every corner; worst SRAM read-data load 9.14 fF of 64 | sign-off, run 14 |
+| Clock slew | 150 ps at every clock pin | 88.03 ps worst of 9,111 pins, typical corner (run 13: 172.72 ps) | sign-off `clocks`, run 14 |
+| Static IR drop | at most 3% per rail | 0.56% VDD, 0.50% VSS | sign-off, run 14 |
+| DRC and LVS | clean, no waiver | DRC (46 min, no marker) and LVS pass | sign-off, run 14 |
+| Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 14 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 14 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 14 |
 
 ## Use
 
@@ -140,24 +141,31 @@ items of `signoff/pending`.
   the clocking plan has them: the five gates hang on four leaf nets of the
   core tree. Their placement is now compact (the 28 copies lie within
   830 x 450 um in the south-west), and their clock arrivals spread over
-  0.200 ns at the slow corner, 0.125 ns typical and 0.118 ns fast (run 13).
+  0.242 ns at the slow corner, 0.153 ns typical and 0.133 ns fast (run 14;
+  run 13: 0.200, 0.125 and 0.118 ns).
   Hanging the gates on one net would undo the balancing that the tree
   builder put between their subtrees, which differ in size, and was not
   tried.
 - The engine's clock-gate enable `step` is decoded from the sequencer's
   cycle count and drives the gate and both delay memories on one net. The
   gate is clocked about 2.9 ns before the registers that launch `step`, so
-  this path relies on the tree stage's repair (run 13: -1.374 ns before it,
+  this path relies on the tree stage's repair (run 14: -1.367 ns before it,
   met after it). The lasting fix is in the RTL, which is frozen: decode
   `step` a cycle early and register one copy beside the gate and each delay
   memory.
-- The post-route repair holds every cell to its footprint, so it cannot
-  resize a buffer, and each of its rounds routes the whole block again. Run
-  13's first round left -1.274 ns behind a weak fanout buffer that its own
-  repair had inserted, and its second round -0.355 ns behind three more. A
-  third round that may resize, run on that database alone, left -0.068 ns on
-  one endpoint by the stage's own extraction; the ECO stage now runs it as
-  its third round, which no full run has used yet.
+- Each round of the post-route repair removes every signal wire and routes
+  the block again, because the router refuses kept wires that end on the
+  SRAMs' and ports' off-grid pins (DRT-1010). The new wires move paths that
+  had met by up to 0.11 ns, so the rounds do not converge: run 14's three
+  rounds left -0.059, -0.109 and -0.038 ns, and a fourth, tried as a stage
+  of its own and taken out again, -0.082 ns. An attempt to keep the wires of
+  untouched nets began routing with 745,000 violations and was stopped. The
+  first two rounds hold every cell to its footprint; the third may resize.
+- The resizer counts antenna diodes as loads. The post-route repair takes
+  the diodes off their nets while it runs and puts them back after; the
+  global-route stage's repair runs before its diodes are placed. Up to nine
+  diodes sit on one net (run 14's last round found 222 diodes, 51 of them at
+  the input pins).
 - The bench run `register_changes` holds twenty writes timed to the
   testbench's clock phases, so that the core copy lands on each edge from six
   before to three after the shadow load. The model places each copy by the
