@@ -10,6 +10,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 YOSYS    := yosys -q
 
 export FLOW_BUILD := $(abspath $(BUILD))
+export FLOW_THREADS := $(THREADS)
 export RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 FLOW_LIB   := flow/lib/common.tcl
@@ -60,7 +61,10 @@ $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb flow/$(DESIGN)/route.tcl flow/lib/co
 $(BUILD)/eco.inputs: $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
-$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+$(BUILD)/fix.inputs: $(BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/final.inputs: $(BUILD)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 # ------------------------------------------------------------------------------
@@ -97,6 +101,9 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
+
+$(BUILD)/5_4_fix.odb: $(BUILD)/fix.inputs
+	$(OPENROAD) -log $(BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/common.tcl
 source $root/flow/lib/corner_spef.tcl
 
-open_stage 5_route
+open_stage 5_4_fix
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
