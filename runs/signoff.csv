@@ -1,0 +1,17 @@
+name,figure,value
+ordos_eq,bench_cycles_per_block,1664
+ordos_eq,bench_steady_from_ns,44972.5
+ordos_eq,bench_steady_to_ns,508784
+ordos_eq,cell_area_um2,1.60751e+06
+ordos_eq,core_area_um2,3.07381e+06
+ordos_eq,die_area_um2,3.14985e+06
+ordos_eq,excepted_endpoints,6298
+ordos_eq,exceptions,16
+ordos_eq,hold_slack_ns,0.043499
+ordos_eq,max_delays_ns,7.147
+ordos_eq,period_ns,7.147
+ordos_eq,power_mw,113.31
+ordos_eq,setup_slack_ns,0.024609
+ordos_eq,synth_cells,99210
+ordos_eq,timed_endpoints,43254
+ordos_eq,wire_length_um,4.78948e+06
