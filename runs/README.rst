@@ -11,7 +11,8 @@ whole ``make signoff`` on the layout of run 9. Run 11 is the frozen RTL
 through ``make views`` and ``make signoff``, timed by sign-off. Run 12 stopped
 at global routing, with the slack of its tree stage listed, and runs 13 and
 14 are closure runs through ``make signoff``, run 14 from an empty build
-folder.
+folder. Run 15 is run 14's database through the last repair stage,
+``5_4_fix``, and one whole ``make signoff SIGNOFF_FLAGS=--record``.
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
@@ -37,4 +38,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 12   closure.rst            grt        -0.42     -2.88     +0.040     836       --   1,979,023   +0.23 ns
 13   closure.rst            sign-off   -0.35     -1.91     +0.038     0         0    1,974,066   +0.17 ns
 14   closure.rst            sign-off   -0.04     -0.04     +0.043     0         0    1,974,530   +0.21 ns
+15   closure.rst            sign-off   +0.025    0.00      +0.043     0         0    1,974,581   +0.21 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -349,3 +349,132 @@ and a fourth whole-route round as a stage of its own (-0.082 ns). The miss
 stays in ``signoff/pending`` with its best figure, -0.038 ns on one
 endpoint. What was not run: the release bars, since items are open, and no
 ``runs/signoff.csv`` was written.
+
+8. Run 15: a last repair stage that keeps the wires
+---------------------------------------------------
+
+Run 15 is run 14's database with one stage added after the ECO stage,
+``5_4_fix`` (``flow/ordos_eq/eco_fix.tcl``, commit 3c5ed09). Every stage up to
+the ECO stage is run 14's: their input stamps are unchanged, so ``make``
+started at the new stage. The stage repairs only what still misses, within a
+margin of 0.05 ns, and routes again only the nets of the cells that it
+changes; every other wire stays as the ECO stage left it.
+
+Why the earlier attempt to keep wires failed. The extraction rewrites the
+wires that it reads and drops the router's patches. The kept-wire trial on
+run 14's second-round database had extracted in the session that then
+routed, so the router met rewritten wires at the SRAMs' and ports' off-grid
+pins (DRT-1010), and once those nets were routed again too, 745,000
+violations, mostly shorts on Metal3 and minimum area on Metal2, on wires that
+nobody had changed. The new stage never extracts in the session that routes:
+it reads the ECO stage's SPEF, and each round's extraction runs in a session
+of its own (``flow/ordos_eq/extract.tcl``) on the saved database.
+
+Trials on a copy of run 14's ECO result, in the order run:
+
+- Sizing and pin swaps, with every cell locked: the resizer leaves locked
+  cells alone, so it only swapped pins on five cells (estimate +0.032 ns).
+  Routed and extracted, the slow corner read -0.045 ns, with two split-unit
+  paths at -0.045 ns that had met by 0.005 ns. A pin swap keeps each net's
+  SPEF on the old pins, so its estimate is wrong. The stage swaps no pins,
+  and locks only the cells that the repair left as they were, around the
+  legalization.
+- Buffering with the global routes saved in the database: the repair
+  stopped on one net (RSZ-0074, no tree from the global routes), as the
+  whole-route stage had in run 14. The stage clears those routes before the
+  repair and routes the block globally again before the detailed router,
+  which routes only the nets without wires.
+- A buffer inserted by script on nets without parasitics: the repair then
+  estimated them by wire load models and read -0.163 ns. With the
+  parasitics source set to the placement, the changed nets are estimated
+  from the placement and every other net keeps its extraction.
+
+The failing endpoint, ``u_spectral_unit.u_multiplier.ri_high_q[23]``, is a
+register 140 um from the ``sg13g2_xor2_1`` that drives its data pin: 35 fF, a
+slew of 0.482 ns at the slow corner and a setup time of 0.473 ns at that
+slew. The xor has no stronger size, and the repair did not buffer the net.
+The stage therefore first puts a buffer (``sg13g2_buf_4``) beside the driver
+of each data pin of an endpoint within the margin whose slew is over
+0.25 ns, and then runs the repair (sizing and buffering). The log of run 15:
+
+.. code-block:: text
+
+   fix round 1: u_spectral_unit.u_multiplier.ri_high_q[23]$_DFF_P_/D slack -0.038 ns, slew 0.482 ns: buffer beside _148524_
+   fix round 1: u_spectral_unit.u_multiplier.ri_low_q[22]$_DFF_P_/D slack 0.047 ns, slew 0.316 ns: buffer beside _152442_
+   fix round 1: 2 data pins buffered
+   [INFO RSZ-0040] Inserted 2 buffers.
+   fix round 1: 9 cells new, changed or moved; 23 nets to route again, 19 wires removed
+
+The detailed router began with 337 violations around the new wires and
+ended with none after four passes; no antenna was left. The round's
+extraction read:
+
+.. code-block:: text
+
+   corner   check          all decision_loop
+   slow     setup        0.025      0.208
+   slow     hold         0.159      0.392
+   fast     setup        2.325      4.332
+   fast     hold         0.043      0.062
+   typical  setup        1.678      2.866
+   typical  hold         0.084      0.179
+
+So one round met timing at every corner, and the stage stopped. The same
+stage on the same input in a scratch folder, before the commit, gave the
+same figures.
+
+9. Sign-off of run 15
+---------------------
+
+With the pending list empty, one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit 3c5ed09, on run 14's build folder (every stamp up to
+the ECO stage unchanged), ran the new stage, the final stage, the GDS, the
+views, ``signoff run`` and the project's own checks (8 threads). It gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 222 s
+   PASS  slack        39 of 39 items passed, 224 s
+   PASS  clocks       16 of 16 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 702 s
+   PASS  lvs          13 of 13 items passed, 722 s
+   PASS  drc          3 of 3 items passed, 2649 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ordos_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The slack items read ``0.024609 ns (at least 0),
+u_spectral_unit.operand_a_re_q[0]$_DFF_P_/Q to
+u_spectral_unit.u_multiplier.ri_high_q[27]$_DFF_P_/D`` for setup at the slow
+corner and ``0.043515 ns`` for hold at the fast corner, the same as the new
+stage's own extraction. The own checks (four-state reset, scan shift of all
+eight chains, the decision loop, TopMetal2) and the 25 view checks passed:
+
+.. code-block:: text
+
+   decision_loop slow       0.208   0.392
+   decision_loop fast       4.332   0.062
+   decision_loop typical    2.866   0.179
+   decision_loop clock slow     arrival  3.352 to  3.591 ns, spread  0.239 ns
+   decision_loop clock fast     arrival  1.466 to  1.600 ns, spread  0.134 ns
+   decision_loop clock typical  arrival  2.145 to  2.296 ns, spread  0.151 ns
+
+``runs/signoff.csv`` is this run's record (commit 8a1ca64).
+
+====================================  ===========================  ===========================
+Figure                                Run 14                       Run 15
+====================================  ===========================  ===========================
+Setup, slow corner                    -0.038 ns, 1 endpoint        +0.025 ns, met everywhere
+Decision loop, slow / typ / fast      +0.207 / +2.865 / +4.332 ns  +0.208 / +2.866 / +4.332 ns
+Loop clock spread, slow / typ / fast  0.242 / 0.153 / 0.133 ns     0.239 / 0.151 / 0.134 ns
+Worst clock-pin slew, typical         88.03 ps                     88.03 ps
+Hold, worst                           +0.043 ns                    +0.043 ns
+Power                                 113.31 mW                    113.31 mW
+IR drop, VDD / VSS                    0.56% / 0.50%                0.56% / 0.50%
+Wire length                           --                           4,789,477 um
+DRC markers                           0                            0
+====================================  ===========================  ===========================
+
+The setup margin is thin: +0.025 ns on one endpoint, the next at +0.052 ns,
+and 15 of 18,570 endpoints within 0.1 ns, most of them in the spectral unit's
+multiplier (sign-off's timing table at the slow corner). The layout of run 15
+is the one released as 1.0.

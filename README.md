@@ -11,25 +11,20 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq (flow run 14): SRAMs in dark grey, cell density in blue, pins in red](runs/route_4.png)
+![Routed ordos_eq (flow run 15): SRAMs in dark grey, cell density in blue, pins in red](runs/route_5.png)
 
-**Status: not signed off.** The frozen RTL (commit 2e92faa) went through the
-flow of commit 0e420e4 from an empty build folder as run 14, and one whole
-`make signoff`. The verdict is `SIGNOFF OPEN` with 28 checks passed, among
-them DRC (46 min, no marker), LVS, equivalence, clocks (worst clock-pin slew
-88 ps at typical), electrical (slew, load and fanout everywhere), power
-(113.31 mW), IR (0.56% VDD, 0.50% VSS) and hold at every corner, and every
-own check passes, the decision loop at +0.207 ns slow. Two items are open,
-each with its figure in `signoff/pending`:
+**Status: signed off.** The frozen RTL (commit 2e92faa) went through the flow
+of commit 3c5ed09 as run 15: run 14's database (every stage up to the
+post-route ECO stage, from an empty build folder) through the last repair
+stage, `5_4_fix`, then one whole `make signoff SIGNOFF_FLAGS=--record`. The
+verdict is **`SIGNOFF PASS`** with 29 checks passed and nothing pending,
+among them setup (+0.025 ns at the slow corner) and hold (+0.043 ns) in both
+modes at every corner, DRC (44 min, no marker), LVS, equivalence, clocks,
+electrical, power (113.31 mW) and IR (0.56% VDD, 0.50% VSS). Every own check
+passes, the decision loop at +0.208 ns slow. `runs/signoff.csv` is that
+run's record. Release 1.0 is described under [Release 1.0](#release-10).
 
-- setup at the slow corner, -0.038 ns on 1 of 18,570 endpoints, in the
-  spectral unit's multiplier. Each post-route repair round routes the whole
-  block again and moves paths by up to 0.11 ns, so the rounds (-0.059,
-  -0.109, -0.038 ns, and -0.082 ns for a fourth) do not converge on zero;
-- the run record, which is written only from a run that passes.
-
-`runs/closure.rst` records the closure runs. Release 1.0 was not made, since
-its bars allow nothing open.
+`runs/closure.rst` records the closure runs.
 
 ## RTL freeze
 
@@ -43,30 +38,57 @@ the starting utilization on whole rows is 52.5%.
 ## Targets and results
 
 The targets of the hand-off sheet are listed below with the measured figure
-of run 14, the frozen RTL of commit 2e92faa taken through the flow of commit
-0e420e4 and signed off by `make signoff`, unless another source is named.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns setup
-uncertainty unless stated.
+of run 15, the frozen RTL of commit 2e92faa taken through the flow of commit
+3c5ed09 and signed off by one `make signoff SIGNOFF_FLAGS=--record`, unless
+another source is named. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty unless stated.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **-0.038 ns**, 1 of 18,570 endpoints, -0.038 ns in all (-0.021 ns after the clock tree); typical +1.628 ns, fast +2.278 ns | sign-off, run 14 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.043 ns worst (fast corner), met in both modes at every corner | sign-off, run 14 |
-| Decision loop | positive setup slack at each corner, own path group | +0.207 ns slow, +2.865 ns typical, +4.332 ns fast (run 11: +0.094, +2.781, +4.259) | `decision_loop_slack` on sign-off's parasitics, run 14 |
-| Ring clock | 25 MHz, asynchronous | +16.99 ns | sign-off, run 14 |
-| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`) | bench run `workload` |
-| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 14 |
-| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | sign-off goals, run 14 |
-| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan and view checks pass | `check_floorplan` in `make ci`; `check-views`, run 14 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 14 |
-| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 14 |
-| Electrical | kit's slew, load and fanout limits | met at every corner; worst SRAM read-data load 9.14 fF of 64 | sign-off, run 14 |
-| Clock slew | 150 ps at every clock pin | 88.03 ps worst of 9,111 pins, typical corner (run 13: 172.72 ps) | sign-off `clocks`, run 14 |
-| Static IR drop | at most 3% per rail | 0.56% VDD, 0.50% VSS | sign-off, run 14 |
-| DRC and LVS | clean, no waiver | DRC (46 min, no marker) and LVS pass | sign-off, run 14 |
-| Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 14 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 14 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 14 |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.025 ns** (0.024609), met at all 18,570 endpoints; typical +1.628 ns, fast +2.279 ns; shift mode +2.215 ns | sign-off, run 15 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.043 ns worst (fast corner), met in both modes at every corner | sign-off, run 15 |
+| Decision loop | positive setup slack at each corner, own path group | +0.208 ns slow, +2.866 ns typical, +4.332 ns fast (run 11: +0.094, +2.781, +4.259) | `decision_loop_slack` on sign-off's parasitics, run 15 |
+| Ring clock | 25 MHz, asynchronous | +16.98 ns | final stage report (`6_final.rpt`, slow corner), run 15 |
+| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`) | bench run `workload`; sign-off, run 15 |
+| Function | bit-exact against the reference model | 11 of 11 bench runs bit-exact, from zero, all-ones and random start states; gate-level simulation passes | `tests/bench/run.sh`; sign-off `gatesim`, run 15 |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um (3,149,849 um2), core 2,479.20 x 1,239.84 um, 52.5% | sign-off goals, run 15 |
+| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | floorplan and view checks pass | `check_floorplan` in `make ci`; `check-views`, run 15 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes; no shape on TopMetal2 | sign-off and `topmetal2_empty`, run 15 |
+| Scan | full scan, clock gating throughout | 7 core chains and 1 ring chain shift their length on the final netlist; 54 clock gates with SCE on `scan_en` | `scan_shift`, run 15 |
+| Electrical | kit's slew, load and fanout limits | met at every corner; worst SRAM read-data load 8.78 fF of 64 (typical; 9.27 fF at the slow corner by the final stage's SRAM load table) | sign-off, run 15 |
+| Clock slew | 150 ps at every clock pin | 88.03 ps worst of 9,111 pins, typical corner (run 13: 172.72 ps) | sign-off `clocks`, run 15 |
+| Static IR drop | at most 3% per rail | 0.56% VDD, 0.50% VSS | sign-off, run 15 |
+| DRC and LVS | clean, no waiver | DRC (44 min, no marker) and LVS pass | sign-off, run 15 |
+| Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 15 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 15 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 15 |
+
+## Release 1.0
+
+Release 1.0 of `ordos_eq` is the layout of run 15. Its figures are those of
+the table above: run 15, the frozen RTL of commit 2e92faa through the flow of
+commit 3c5ed09, signed off by `make signoff SIGNOFF_FLAGS=--record`, whose
+record `runs/signoff.csv` was committed as 8a1ca64.
+
+It contains:
+
+- the RTL (`rtl/`, frozen at 2e92faa), the reference and schedule models,
+  the testbench and unit benches with their vectors;
+- the constraints of the `func` and `shift` modes and the flow from RTL to
+  GDS (`flow/`), with the sign-off configuration and the locked limits
+  (`signoff/`);
+- the hand-off views that `make views` writes from the final database: GDS,
+  LEF, Liberty and SPEF at the slow, typical and fast corners, the netlist
+  with scan, the SDC of each mode and the pin plan. They are built, not
+  committed; `make check-views` holds them to the layout and the budgets;
+- the specification, schedule, interface, integration notes and design
+  review (`doc/`), and the run records with the layout pictures (`runs/`).
+
+Known weaknesses of 1.0 are listed under [Known weaknesses](#known-weaknesses):
+the thin setup margin at the slow corner, the decision loop's registers
+spread over four leaf nets of the tree, the engine's `step` enable that
+relies on the tree stage's repair, two surviving mutants that cannot reach
+an output, and figures that rest on the kit's SRAM models.
 
 ## Use
 
@@ -122,8 +144,8 @@ be a link to a cache folder.
 
 ## Known weaknesses
 
-The list below holds what the checks showed or left out, besides the open
-items of `signoff/pending`.
+The list below holds what the checks showed or left out. `signoff/pending` is
+empty.
 
 - Two mutants of the frozen RTL's draw survive the top-level bench, and
   neither can change an output. One holds the read enable of the coefficient
@@ -141,7 +163,7 @@ items of `signoff/pending`.
   the clocking plan has them: the five gates hang on four leaf nets of the
   core tree. Their placement is now compact (the 28 copies lie within
   830 x 450 um in the south-west), and their clock arrivals spread over
-  0.242 ns at the slow corner, 0.153 ns typical and 0.133 ns fast (run 14;
+  0.239 ns at the slow corner, 0.151 ns typical and 0.134 ns fast (run 15;
   run 13: 0.200, 0.125 and 0.118 ns).
   Hanging the gates on one net would undo the balancing that the tree
   builder put between their subtrees, which differ in size, and was not
@@ -153,19 +175,30 @@ items of `signoff/pending`.
   met after it). The lasting fix is in the RTL, which is frozen: decode
   `step` a cycle early and register one copy beside the gate and each delay
   memory.
-- Each round of the post-route repair removes every signal wire and routes
-  the block again, because the router refuses kept wires that end on the
-  SRAMs' and ports' off-grid pins (DRT-1010). The new wires move paths that
-  had met by up to 0.11 ns, so the rounds do not converge: run 14's three
-  rounds left -0.059, -0.109 and -0.038 ns, and a fourth, tried as a stage
-  of its own and taken out again, -0.082 ns. An attempt to keep the wires of
-  untouched nets began routing with 745,000 violations and was stopped. The
-  first two rounds hold every cell to its footprint; the third may resize.
+- The setup margin at the slow corner is thin: +0.025 ns on
+  `u_spectral_unit.u_multiplier.ri_high_q[27]`, the next endpoint at
+  +0.052 ns and 15 of 18,570 within 0.1 ns, most of them in the spectral
+  unit's multiplier (run 15). Each
+  round of the ECO stage removes every signal wire and routes the block
+  again, and the new wires moved paths that had met by up to 0.11 ns (run
+  14's rounds: -0.059, -0.109 and -0.038 ns). The last repair stage,
+  `5_4_fix`, keeps every wire that it does not change and closed the last
+  miss in one round, by a buffer beside the driver of the failing
+  register's data pin (a rule of the stage for data pins slower than
+  0.25 ns) and two buffers of the repair, with 23 nets routed again. A
+  change upstream of that stage moves the wires again, so the margin is
+  that of this layout only.
+- `flow/ordos_eq/eco_fix.tcl` repeats the opening of `eco.tcl` and its
+  `timing_met` procedure, and the antenna loop of `route.tcl`. Sharing them
+  would change the inputs of the route and ECO stages, which run 15 takes
+  from run 14, and is left to the next change of those stages.
 - The resizer counts antenna diodes as loads. The post-route repair takes
   the diodes off their nets while it runs and puts them back after; the
   global-route stage's repair runs before its diodes are placed. Up to nine
   diodes sit on one net (run 14's last round found 222 diodes, 51 of them at
-  the input pins).
+  the input pins). The last repair stage does not take them off, since it
+  runs no fanout repair: its repair only sizes and buffers for setup (two
+  buffers in run 15).
 - The bench run `register_changes` holds twenty writes timed to the
   testbench's clock phases, so that the core copy lands on each edge from six
   before to three after the shadow load. The model places each copy by the
