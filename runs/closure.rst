@@ -478,3 +478,23 @@ The setup margin is thin: +0.025 ns on one endpoint, the next at +0.052 ns,
 and 15 of 18,570 endpoints within 0.1 ns, most of them in the spectral unit's
 multiplier (sign-off's timing table at the slow corner). The layout of run 15
 is the one released as 1.0.
+
+10. Release run
+---------------
+
+After ``runs/signoff.csv`` was committed (8a1ca64), a clean checkout of that
+commit with run 15's build folder ran ``signoff run signoff/ordos_eq.toml
+--release`` (8 threads). Every check ran again on the same layout, and the
+record check compared its figures with the committed record:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 259 s
+   PASS  drc          3 of 3 items passed, 806 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=113.31 period_ns=7.147 setup_slack_ns=0.024609 hold_slack_ns=0.043499 ...
+   SIGNOFF PASS ordos_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report marks the run as a release run. Its DRC ran 590 KLayout rules
+in 806 s, the record run's 862 rules in 2,649 s, and neither found a marker.
+Why the two runs' rule counts differ was not looked into.

@@ -22,7 +22,8 @@ among them setup (+0.025 ns at the slow corner) and hold (+0.043 ns) in both
 modes at every corner, DRC (44 min, no marker), LVS, equivalence, clocks,
 electrical, power (113.31 mW) and IR (0.56% VDD, 0.50% VSS). Every own check
 passes, the decision loop at +0.208 ns slow. `runs/signoff.csv` is that
-run's record. Release 1.0 is described under [Release 1.0](#release-10).
+run's record, and the release run on it passed too: see
+[Release 1.0](#release-10).
 
 `runs/closure.rst` records the closure runs.
 
@@ -68,7 +69,11 @@ another source is named. Timing is at the slow corner
 Release 1.0 of `ordos_eq` is the layout of run 15. Its figures are those of
 the table above: run 15, the frozen RTL of commit 2e92faa through the flow of
 commit 3c5ed09, signed off by `make signoff SIGNOFF_FLAGS=--record`, whose
-record `runs/signoff.csv` was committed as 8a1ca64.
+record `runs/signoff.csv` was committed as 8a1ca64. On that commit, with the
+build of run 15, `signoff run signoff/ordos_eq.toml --release` gave
+`SIGNOFF PASS ordos_eq: 30 passed` with the release bars on, the record
+check among them (18 of 18 figures within their bounds of
+`runs/signoff.csv`).
 
 It contains:
 
