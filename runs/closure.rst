@@ -363,11 +363,13 @@ changes; every other wire stays as the ECO stage left it.
 Why the earlier attempt to keep wires failed. The extraction rewrites the
 wires that it reads and drops the router's patches. The kept-wire trial on
 run 14's second-round database had extracted in the session that then
-routed, so the router met rewritten wires at the SRAMs' and ports' off-grid
-pins (DRT-1010), and once those nets were routed again too, 745,000
-violations, mostly shorts on Metal3 and minimum area on Metal2, on wires that
-nobody had changed. The new stage never extracts in the session that routes:
-it reads the ECO stage's SPEF, and each round's extraction runs in a session
+routed: the router refused wires at the SRAMs' and ports' off-grid pins
+(DRT-1010), and once those nets were routed again too, it began with 745,000
+violations, mostly shorts on Metal3 and minimum area on Metal2, though only
+1,781 nets had lost their wires. That the extraction caused them is
+inferred, not traced shape by shape: the new stage, which never extracts in
+the session that routes, began with 337 violations and ended with none. It
+reads the ECO stage's SPEF, and each round's extraction runs in a session
 of its own (``flow/ordos_eq/extract.tcl``) on the saved database.
 
 Trials on a copy of run 14's ECO result, in the order run:
