@@ -18,7 +18,8 @@ SETUP      := flow/$(DESIGN)/setup.tcl
 FUNC_SDC   := constraints/$(DESIGN)_func.sdc
 SIGNOFF    := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan global place cts grt route final gds views signoff check-floorplan early image ci ci-signoff ci-four-state ci-flow ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan global place cts grt route final gds views signoff check-floorplan early image ci ci-signoff ci-four-state ci-flow ci-early ci-floorplan clean FORCE \
+	eco-rtl eco-unit eco-synth eco eco-views eco-signoff eco-checks
 
 all: place
 
@@ -120,42 +121,54 @@ GDS_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 LAYOUTS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 
+# $(call stream_gds,FOLDER) streams FOLDER/6_final.def into FOLDER/6_final.gds.
+define stream_gds
+	klayout -zz -r flow/lib/stream.py -rd in_def=$(1)/6_final.def -rd out_gds=$(1)/6_final.gds -rd top=$(DESIGN) \
+		-rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-rd lefs="$(GDS_LEFS)" -rd layouts="$(LAYOUTS)" 2>&1 | tee $(1)/6_gds.log
+	@test -f $(1)/6_final.gds
+endef
+
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/stream.py
-	klayout -zz -r flow/lib/stream.py -rd in_def=$(BUILD)/6_final.def -rd out_gds=$@ -rd top=$(DESIGN) \
-		-rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-		-rd lefs="$(GDS_LEFS)" -rd layouts="$(LAYOUTS)" 2>&1 | tee $(BUILD)/6_gds.log
-	@test -f $@
+	$(call stream_gds,$(BUILD))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 VIEWS := $(BUILD)/views
 
-# The abstract and the three corners run side by side on one thread each,
-# which takes about a third of the time of four sessions in turn. The folder
-# is emptied first, so that no view of an earlier layout is left in it.
-views: $(BUILD)/6_final.gds
-	rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_views.sdc
+# $(call write_views,FOLDER) writes the views of FOLDER/6_final into
+# FOLDER/views. The abstract and the three corners run side by side on one
+# thread each, which takes about a third of the time of four sessions in
+# turn. The folder is emptied first, so that no view of an earlier layout is
+# left in it.
+define write_views
+	rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	grep -v set_driving_cell $(FUNC_SDC) > $(1)/views/$(DESIGN)_views.sdc
 	@sessions="abstract slow fast typical"; pids=""; \
 	for view in $$sessions; do \
-		echo "VIEW=$$view openroad flow/$(DESIGN)/views.tcl > $(VIEWS)/$$view.log"; \
-		VIEW=$$view openroad -threads 1 -no_init -exit flow/$(DESIGN)/views.tcl > $(VIEWS)/$$view.log 2>&1 & \
+		echo "VIEW=$$view openroad flow/$(DESIGN)/views.tcl > $(1)/views/$$view.log"; \
+		FLOW_BUILD=$(abspath $(1)) VIEW=$$view openroad -threads 1 -no_init -exit flow/$(DESIGN)/views.tcl \
+			> $(1)/views/$$view.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; set -- $$pids; \
 	for view in $$sessions; do \
-		if ! wait $$1; then echo "view $$view failed:"; tail -5 $(VIEWS)/$$view.log; status=1; fi; \
+		if ! wait $$1; then echo "view $$view failed:"; tail -5 $(1)/views/$$view.log; status=1; fi; \
 		shift; \
 	done; \
 	exit $$status
-	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(VIEWS)/
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	rm $(VIEWS)/$(DESIGN)_views.sdc
-	ls -l $(VIEWS)
+	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(1)/views/
+	cp $(1)/6_final.v $(1)/views/$(DESIGN).v
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+	rm $(1)/views/$(DESIGN)_views.sdc
+	ls -l $(1)/views
+endef
+
+views: $(BUILD)/6_final.gds
+	$(call write_views,$(BUILD))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -165,13 +178,128 @@ views: $(BUILD)/6_final.gds
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a passing run.
-signoff: views
+# Release 1.0 and then ECO 1, each with its own checks. SIGNOFF_FLAGS=--record
+# writes both configurations' figures into runs/signoff.csv from passing runs.
+signoff: views eco-views
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb \
 		LOOP_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_GDS=$(BUILD)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# The ECO's own checks add the step paths, and the four-state check reads the
+# patched RTL.
+ECO_CHECKS = $(CHECK_TARGETS) check-step-paths
+
+eco-signoff: eco-views
+	@status=0; \
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-unit || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS)" RTL_FILES="$(ECO_RTL)" \
+		CHECKS_BUILD=build/checks-$(ECO) CHECKS_DB=$(ECO_BUILD)/6_final.odb SCAN_DB=$(ECO_BUILD)/6_final.odb \
+		SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt LOOP_SPEF_DIR=$(ECO_OUT)/parasitics \
+		CHECKS_GDS=$(ECO_BUILD)/6_final.gds VIEWS_DIR=$(ECO_BUILD)/views \
+		STEP_DB=$(ECO_BUILD)/6_final.odb STEP_SPEF_DIR=$(ECO_OUT)/parasitics
+
+# ------------------------------------------------------------------------------
+# ECO 1: step enable registered beside the engine's gate and delay memories
+# ------------------------------------------------------------------------------
+# Release 1.0 stays as it is. The ECO patches a copy of the RTL and of the
+# unit benches, synthesizes the copy for the equivalence check, and edits
+# 1.0's routed database in its own build folder.
+ECO         := eco1
+ECO_BUILD   := build/$(ECO)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCH   := eco/step_early.patch eco/step_early_bench.patch
+ECO_SIGNOFF := signoff/$(DESIGN)_$(ECO).toml
+ECO_OUT     := build/signoff/$(DESIGN)_$(ECO)
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+UNIT_FILES  := $(shell find tests/unit tests/models model -name '*.py' -o -name '*.sv' -o -name '*.v' -o -name '*.sh' | sort)
+
+$(ECO_BUILD)/src.inputs: $(RTL_FILES) $(UNIT_FILES) $(ECO_PATCH) design.json FORCE
+	$(stamp)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model $(ECO_SRC)/
+	cp -r tests/unit tests/models $(ECO_SRC)/tests/
+	for file in $(ECO_PATCH); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$file || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [name.replace("rtl/", "$(ECO_SRC)/rtl/", 1) for name in design["files"]]; \
+		json.dump(design, sys.stdout, indent=2)' > $@
+
+eco-rtl: $(ECO_BUILD)/design.json
+
+# Unit benches that the patch touches or adds, on the patched copy.
+ECO_UNITS := fft_engine sequencer step_copies
+
+eco-unit: $(ECO_BUILD)/design.json
+	@status=0; \
+	for unit in $(ECO_UNITS); do \
+		echo "=== unit $$unit"; \
+		bash $(ECO_SRC)/tests/unit/$$unit/run.sh > $(ECO_BUILD)/unit_$$unit.log 2>&1 \
+			|| { tail -20 $(ECO_BUILD)/unit_$$unit.log; status=1; }; \
+		grep -h "PASS\|FAIL" $(ECO_BUILD)/unit_$$unit.log | tail -3; \
+	done; \
+	exit $$status
+
+# The patched sources are written by the rule above, so their hashes are
+# taken here rather than by the stamp macro.
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json flow/$(DESIGN)/synth.tcl $(SETUP) FORCE
+	@sha256sum $(ECO_RTL) flow/$(DESIGN)/synth.tcl $(SETUP) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs
+	FLOW_BUILD=$(abspath $(ECO_BUILD)) RTL_FILES="$(ECO_RTL)" $(YOSYS) -l $(ECO_BUILD)/1_synth.log -c flow/$(DESIGN)/synth.tcl
+	@cat $(ECO_BUILD)/synth_cells.txt
+
+# The ECO stage edits 1.0's last repair stage and saves the routed result as
+# its folder's 5_route, so that the last repair stage and the final stage of
+# 1.0 run on it unchanged.
+ECO_FLOW := FLOW_BUILD=$(abspath $(ECO_BUILD))
+
+# The registers that the ECO adds, by their names in the patched synthesis.
+ECO_REGISTERS := u_fft_engine.step_gate_q$$_DFF_PN0_ u_fft_engine.u_delay128.mem_enable$$_DFF_PN0_ \
+                 u_fft_engine.u_delay64.mem_enable$$_DFF_PN0_
+
+$(ECO_BUILD)/step.inputs: $(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(BUILD)/reports/scan_chains.txt \
+		$(ECO_BUILD)/1_synth.v flow/$(DESIGN)/eco_cone.py flow/$(DESIGN)/eco_step.tcl flow/$(DESIGN)/extract.tcl \
+		flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/step.inputs
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 flow/$(DESIGN)/eco_cone.py $(ECO_BUILD)/1_synth.v $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		$(ECO_BUILD)/step_cone.tcl $(foreach register,$(ECO_REGISTERS),'$(register)')
+	$(ECO_FLOW) ECO_BASE=$(abspath $(BUILD)) $(OPENROAD) -log $(ECO_BUILD)/5_3_step.log flow/$(DESIGN)/eco_step.tcl
+
+$(ECO_BUILD)/fix.inputs: $(ECO_BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl \
+		$(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/5_4_fix.odb: $(ECO_BUILD)/fix.inputs
+	$(ECO_FLOW) $(OPENROAD) -log $(ECO_BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
+
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.inputs
+	$(ECO_FLOW) $(OPENROAD) -log $(ECO_BUILD)/6_final.log flow/$(DESIGN)/final.tcl
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/lib/stream.py
+	$(call stream_gds,$(ECO_BUILD))
+
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
+
+eco-views: eco
+	$(call write_views,$(ECO_BUILD))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -189,13 +317,20 @@ early:
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
+# IMAGE_MODE=units colours the cells by unit, and IMAGE_BUILD=build/eco1
+# draws the ECO's layout.
+IMAGE_BUILD ?= $(BUILD)
 IMAGE_STAGE ?= 3_place
+IMAGE_MODE  ?= density
+IMAGE_TITLE ?=
+IMAGE_NAME  := $(IMAGE_STAGE)$(if $(filter units,$(IMAGE_MODE)),_units)
 
-image: $(BUILD)/$(IMAGE_STAGE).odb
-	@mkdir -p $(BUILD)/images
-	IMAGE_DB=$(BUILD)/$(IMAGE_STAGE).odb IMAGE_DATA=$(BUILD)/images/$(IMAGE_STAGE).txt \
+image: $(IMAGE_BUILD)/$(IMAGE_STAGE).odb
+	@mkdir -p $(IMAGE_BUILD)/images
+	IMAGE_DB=$(IMAGE_BUILD)/$(IMAGE_STAGE).odb IMAGE_DATA=$(IMAGE_BUILD)/images/$(IMAGE_NAME).txt IMAGE_MODE=$(IMAGE_MODE) \
 		$(OPENROAD) flow/lib/image.tcl
-	python3 flow/lib/image.py $(BUILD)/images/$(IMAGE_STAGE).txt $(BUILD)/images/$(IMAGE_STAGE).png
+	python3 flow/lib/image.py --mode $(IMAGE_MODE) --title "$(IMAGE_TITLE)" \
+		$(IMAGE_BUILD)/images/$(IMAGE_NAME).txt $(IMAGE_BUILD)/images/$(IMAGE_NAME).png
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -238,3 +238,69 @@ the SRAM read budget held. The findings are listed in the following table.
      - Low
      - Both straps get sources at their two ends.
      - Sign-off IR check of run 13.
+
+5. ECO 1, Registered Step Enable
+================================
+
+Release 1.1 decodes the engine's ``step`` a cycle early and registers it
+beside the engine's clock gate and each delay memory, as an ECO on the
+routed database of release 1.0 (``runs/eco_step.rst``). The RTL patch and the
+ECO stage were reviewed against the schedule of the specification by a
+reviewer who had no part in them, after two development trials of the stage
+and before the run of record, run 16. The reviewer worked the step of every
+cycle of a stall, a period start and end, a core reset in mid-traffic, reset
+release and scan shift through the patch, and evaluated the netlist edit
+against the patched RTL for every register state. Both held. The timing and
+naming faults that the review found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The stage named 97 new nets after the cells that drive them. The
+       extraction writes nets and cells into one name table, so the SPEF
+       reader took each such net's wire nodes for pins of the cell and
+       dropped them (1,001 warnings STA-1652). The flow then read +0.006 ns
+       at the slow corner where the same extraction, read correctly, gave
+       -2.05 ns at the new registers.
+     - High
+     - New nets get names of their own (``*_net``), and the stage stops on
+       any STA-1652 warning when it reads its extraction.
+     - Run 16: no STA-1652 in the stage's log; sign-off slack.
+   * - E2
+     - The first patch decoded the step from the counters' next state, and
+       the stage built it from the registers' data pins and a multiplexer
+       for each of the 21 counter bits behind a clock gate. That decode
+       starts about 4 ns into the cycle, after the counters' own next-state
+       logic and enables, and missed the new registers by 1.9 to 2.1 ns at
+       the slow corner.
+     - High
+     - The patch decodes the next cycle's step from the present state, with
+       each range one count earlier and the period's end and start as
+       exceptions, which is no deeper than 1.0's ``step``. The stage copies
+       its cone from the patched RTL's synthesis. The reviewer checked this
+       expression, with the period's end and start written out, against
+       the next-state form for all 2^27 values of the registers involved.
+     - Unit bench ``step_copies`` (copies equal ``step`` every cycle);
+       locked bench; ``equiv``; ``check-step-paths`` on run 16.
+   * - E3
+     - ``check-step-paths`` timed the new registers' outputs only, so the
+       paths into them (E2) would have passed unseen.
+     - Low
+     - The check also times each new register's data pin: setup not
+       negative at the slow corner and hold at every corner.
+     - ``check-step-paths`` on run 16.
+   * - E4
+     - The new registers' output nets did not carry the names of the
+       patched synthesis (``dly128_enable``, ``dly64_enable``), and 1.0's
+       step net kept the name ``dly128_enable``.
+     - Low
+     - 1.0's step net is renamed ``u_sequencer.step`` and the copies'
+       outputs take the synthesized names.
+     - Netlist of run 16; ``equiv``.

@@ -19,10 +19,15 @@ LOOP_SPEF_DIR  ?=
 LOOP_SDC       ?= constraints/ordos_eq_func.sdc
 CHECKS_GDS     ?= $(CHECKS_FLOW)/6_final.gds
 VIEWS_DIR      ?= $(CHECKS_FLOW)/views
+STEP_DB        ?= $(CHECKS_FLOW)/6_final.odb
+STEP_SPEF_DIR  ?= build/signoff/ordos_eq/parasitics
+STEP_SDC       ?= constraints/ordos_eq_func.sdc
+STEP_SETUP_MIN ?= 1.0
+STEP_TIMEOUT   ?= 1200
 
 CHECK_TARGETS := check-four-state check-scan-shift check-decision-loop check-topmetal2 check-views
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-step-paths
 
 # ------------------------------------------------------------------------------
 # One target a check
@@ -42,6 +47,17 @@ check-decision-loop:
 		LOOP_SPEF_DIR=$(if $(LOOP_SPEF_DIR),$(abspath $(LOOP_SPEF_DIR))) LOOP_SDC=$(abspath $(LOOP_SDC)) \
 		openroad -threads $(CHECKS_THREADS) -no_init -exit -log $(CHECKS_BUILD)/decision_loop_slack.log \
 		scripts/decision_loop_slack.tcl
+
+# STEP_SPEF_DIR is the parasitics folder that signoff writes for STEP_DB.
+check-step-paths:
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	STEP_DB=$(abspath $(STEP_DB)) STEP_SPEF_DIR=$(if $(STEP_SPEF_DIR),$(abspath $(STEP_SPEF_DIR))) \
+		STEP_SDC=$(abspath $(STEP_SDC)) STEP_SETUP_MIN=$(STEP_SETUP_MIN) timeout $(STEP_TIMEOUT) \
+		openroad -threads $(CHECKS_THREADS) -no_init -exit -log $(CHECKS_BUILD)/step_paths.log \
+		scripts/step_paths.tcl || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "CHECK step_paths FAIL: no result within $(STEP_TIMEOUT) s"; fi; \
+	exit $$status
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2_empty.py $(CHECKS_GDS)
