@@ -19,7 +19,7 @@ FUNC_SDC   := constraints/$(DESIGN)_func.sdc
 SIGNOFF    := signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan global place cts grt route final gds views signoff check-floorplan early image ci ci-signoff ci-four-state ci-flow ci-early ci-floorplan clean FORCE \
-	eco-rtl eco-unit eco-synth eco eco-views eco-signoff eco-checks
+	eco-rtl eco-unit eco-synth eco eco-views eco-signoff eco-judge eco-checks
 
 all: place
 
@@ -167,7 +167,8 @@ define write_views
 	ls -l $(1)/views
 endef
 
-views: $(BUILD)/6_final.gds
+# The views of release 1.0 and of ECO 1.
+views: $(BUILD)/6_final.gds eco-views
 	$(call write_views,$(BUILD))
 
 # ------------------------------------------------------------------------------
@@ -180,12 +181,12 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.0 and then ECO 1, each with its own checks. SIGNOFF_FLAGS=--record
 # writes both configurations' figures into runs/signoff.csv from passing runs.
-signoff: views eco-views
+signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb \
 		LOOP_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_GDS=$(BUILD)/6_final.gds || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-judge || status=1; \
 	exit $$status
 
 # The ECO's own checks add the step paths, and the four-state check reads the
@@ -193,6 +194,10 @@ signoff: views eco-views
 ECO_CHECKS = $(CHECK_TARGETS) check-step-paths
 
 eco-signoff: eco-views
+	$(MAKE) --no-print-directory eco-judge
+
+# Sign-off and checks of ECO 1 on views that are already written.
+eco-judge:
 	@status=0; \
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-unit || status=1; \

@@ -17,30 +17,26 @@ gds   = "build/eco1/6_final.gds"
 # ECO
 # ------------------------------------------------------------------------------
 # Release 1.0's final database is the start. The ECO adds cells and moves none
-# of 1.0's, but it removes what the change leaves unread.
+# of 1.0's, but it removes the buffers that the change leaves unread. The
+# check takes antenna diodes as fill, so the ten diodes that the stage removes
+# from 1.0's step net need no entry.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-    # buffers of the old step net to the delay memories and the gate
-    "place33030", "place33031", "place33032",
-    # antenna diodes on the old step net, which no longer reaches them
-    "ANTENNA_27", "ANTENNA_28", "ANTENNA_29", "ANTENNA_30", "ANTENNA_31",
-    "ANTENNA_32", "ANTENNA_33", "ANTENNA_34", "ANTENNA_35", "ANTENNA_36",
-]
-reason = "the step is decoded a cycle early and registered beside the engine's clock gate and each delay memory; the buffers and antenna diodes of 1.0's step net that the change leaves unread are removed"
+except = ["place33030", "place33031", "place33032"]
+reason = "the buffers of 1.0's step net to the delay memories and the engine's clock gate are left unread, since the step is decoded a cycle early and registered beside the gate and each delay memory"
 
-# The change needs about 110 new cells: the decode copied onto the
-# counters' next state (68), a multiplexer for each of the 21 counter bits
-# behind a clock gate, three registers, a buffer on each step branch, buffers
-# that keep the fanout of 8, and a clock leaf.
+# The change needs about 120 new cells: the decode copied from the patched
+# synthesis (71 gates), a buffer from each of the 35 registers it reads,
+# three registers, a buffer on each step branch, a clock leaf and what the
+# repair adds.
 [[goal]]
 figure = "cells_added"
 max    = 150
 
 [[goal]]
 figure = "cells_removed"
-max    = 13
+max    = 3
 
 # The flow builds from the kit's own views, which replace the flow platform's copies.
 [platform]

@@ -224,6 +224,7 @@ def units_picture():
     colour = palette[area.argmax(axis=0)]
     strength = numpy.ceil(numpy.clip(area.sum(axis=0) / 0.3, 0.0, 1.0) * 4) / 4
     die = (255 - (255 - colour) * strength[..., None]).round().astype(numpy.uint8)
+    die = numpy.ascontiguousarray(die[::-1])
 
     # Die outline, macros, pins and the decision loop in die pixels, north up
     def pixel(x, y):
