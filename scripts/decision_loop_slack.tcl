@@ -6,17 +6,8 @@
 source [file join [file dirname [info script]] .. flow ordos_eq setup.tcl]
 source $root/flow/lib/common.tcl
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc check_fail {reason} {
-    puts "CHECK decision_loop_slack FAIL: $reason"
-    exit 1
-}
+set check_name decision_loop_slack
+source [file join [file dirname [info script]] check_common.tcl]
 
 set database [setting LOOP_DB $build/3_place.odb]
 set netlist  [setting LOOP_NETLIST ""]
@@ -47,31 +38,15 @@ if {$netlist ne ""} {
     set source $database
 }
 
-dict for {corner libs} $corner_libs {
-    foreach lib $libs {
-        if {![file exists $lib]} { check_fail "missing Liberty $lib" }
-    }
-}
-if {[catch read_corners message]} { check_fail "Liberty not read: $message" }
+read_check_libraries
 
 # ------------------------------------------------------------------------------
 # Clocks and constraints
 # ------------------------------------------------------------------------------
-# A built tree obeys the kit's fanout limit of 8, so a clock port that fans
-# out wider than that still has its ideal net.
-if {[catch {llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]} clock_loads]} {
-    check_fail "no net on the clk port"
-}
+set clock_loads [clock_port_loads]
 set ::clock_tree_built [expr {$clock_loads <= 8}]
 
-if {![file exists $sdc]} { check_fail "missing constraints $sdc" }
-if {[catch {tee -variable messages [list read_sdc $sdc]} message]} {
-    check_fail "constraints not read: $message"
-}
-set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no .* matched).*$} $messages]
-if {[llength $unmatched]} {
-    check_fail "constraints name objects that do not exist: [lindex $unmatched 0]"
-}
+read_check_constraints $sdc
 # An unknown group only warns in find_timing_paths, which then reports the
 # worst path of the whole design.
 if {![sta::is_path_group_name decision_loop]} {

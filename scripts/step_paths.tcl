@@ -7,17 +7,8 @@ source [file join [file dirname [info script]] .. flow ordos_eq setup.tcl]
 source $root/flow/lib/common.tcl
 source $root/flow/lib/corner_spef.tcl
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc check_fail {reason} {
-    puts "CHECK step_paths FAIL: $reason"
-    exit 1
-}
+set check_name step_paths
+source [file join [file dirname [info script]] check_common.tcl]
 
 set database        [setting STEP_DB $build/6_final.odb]
 set spef_dir        [setting STEP_SPEF_DIR ""]
@@ -37,34 +28,20 @@ if {$spef_dir eq ""} { check_fail "no parasitics, set STEP_SPEF_DIR to the SPEF 
 if {![file exists $database]} { check_fail "missing database $database" }
 if {[catch {read_db $database} message]} { check_fail "database $database not read: $message" }
 
-dict for {corner libs} $corner_libs {
-    foreach lib $libs {
-        if {![file exists $lib]} { check_fail "missing Liberty $lib" }
-    }
-}
-if {[catch read_corners message]} { check_fail "Liberty not read: $message" }
+read_check_libraries
 
 # ------------------------------------------------------------------------------
 # Clocks and constraints
 # ------------------------------------------------------------------------------
 # The memories' clock lead exists only on the built tree, so a database whose
 # clk port still drives its ideal net is refused.
-if {[catch {llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]} clock_loads]} {
-    check_fail "no net on the clk port"
-}
+set clock_loads [clock_port_loads]
 set ::clock_tree_built [expr {$clock_loads <= 8}]
 if {!$::clock_tree_built} {
     check_fail "clk fans out to $clock_loads pins, the step paths need a database with its clock tree"
 }
 
-if {![file exists $sdc]} { check_fail "missing constraints $sdc" }
-if {[catch {tee -variable messages [list read_sdc $sdc]} message]} {
-    check_fail "constraints not read: $message"
-}
-set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no .* matched).*$} $messages]
-if {[llength $unmatched]} {
-    check_fail "constraints name objects that do not exist: [lindex $unmatched 0]"
-}
+read_check_constraints $sdc
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
