@@ -15,3 +15,19 @@ ordos_eq,setup_slack_ns,0.024609
 ordos_eq,synth_cells,99210
 ordos_eq,timed_endpoints,43254
 ordos_eq,wire_length_um,4.78948e+06
+ordos_eq_eco1,bench_cycles_per_block,1664
+ordos_eq_eco1,bench_steady_from_ns,44972.5
+ordos_eq_eco1,bench_steady_to_ns,508784
+ordos_eq_eco1,cell_area_um2,1.60863e+06
+ordos_eq_eco1,core_area_um2,3.07381e+06
+ordos_eq_eco1,die_area_um2,3.14985e+06
+ordos_eq_eco1,excepted_endpoints,6306
+ordos_eq_eco1,exceptions,16
+ordos_eq_eco1,hold_slack_ns,0.041997
+ordos_eq_eco1,max_delays_ns,7.147
+ordos_eq_eco1,period_ns,7.147
+ordos_eq_eco1,power_mw,113.375
+ordos_eq_eco1,setup_slack_ns,0.052378
+ordos_eq_eco1,synth_cells,99252
+ordos_eq_eco1,timed_endpoints,43273
+ordos_eq_eco1,wire_length_um,4.79948e+06
