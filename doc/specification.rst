@@ -775,3 +775,11 @@ typical and 0.118 ns fast (run 13), against 0.222 ns slow in run 11. The
 decision-loop check reports this spread at every corner. The tree stage
 splits any clock net whose loads exceed the kit's fanout limit of 8 and stops
 if one is left.
+
+The engine's clock gate is clocked about 2.9 ns before the sequencer's
+counters, and the delay memories 0.7 ns before them. In release 1.0 the
+gate's enable and the memories' enables come from the sequencer's decoded
+``step`` over one net. In release 1.1 (ECO 1) the sequencer decodes the step
+of the next cycle from the same counters, and a register beside the gate and
+one beside each delay memory, clocked with the counters, drive them. Each
+register equals ``step`` in every cycle, so the schedule does not change.

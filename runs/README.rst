@@ -12,7 +12,10 @@ through ``make views`` and ``make signoff``, timed by sign-off. Run 12 stopped
 at global routing, with the slack of its tree stage listed, and runs 13 and
 14 are closure runs through ``make signoff``, run 14 from an empty build
 folder. Run 15 is run 14's database through the last repair stage,
-``5_4_fix``, and one whole ``make signoff SIGNOFF_FLAGS=--record``.
+``5_4_fix``, and one whole ``make signoff SIGNOFF_FLAGS=--record``. Run 16 is
+ECO 1 on run 15's layout, through ``make eco`` and
+``make eco-signoff SIGNOFF_FLAGS=--record``; its slack is that of the final
+stage, after 1.0's last repair stage ran on the ECO's result.
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
@@ -39,4 +42,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 13   closure.rst            sign-off   -0.35     -1.91     +0.038     0         0    1,974,066   +0.17 ns
 14   closure.rst            sign-off   -0.04     -0.04     +0.043     0         0    1,974,530   +0.21 ns
 15   closure.rst            sign-off   +0.025    0.00      +0.043     0         0    1,974,581   +0.21 ns
+16   eco_step.rst           sign-off   +0.052    0.00      +0.042     0         0    1,975,701   +0.21 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============
