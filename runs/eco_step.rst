@@ -217,6 +217,10 @@ Registers                      9,111                                  9,114
 Wire length                    4,789,477 um                           4,799,479 um
 =============================  =====================================  =====================================
 
+The release run, ``signoff run signoff/ordos_eq_eco1.toml --release`` on
+commit e16bf4a with run 16's build, gave ``SIGNOFF PASS ordos_eq_eco1:
+31 passed``, the record check 18 of 18.
+
 The worst setup endpoint of 1.0 gained its buffer from the stage's repair,
 and 1.1's worst endpoint is the next one of 1.0 (+0.0525 ns there). The
 worst hold endpoint is a register that the decode reads, one tap buffer's

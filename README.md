@@ -11,19 +11,22 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq (flow run 15): SRAMs in dark grey, cell density in blue, pins in red](runs/route_5.png)
+![Routed ordos_eq, release 1.1 (run 16): cells coloured by unit, SRAMs in dark grey, the decision loop's registers boxed](runs/units_16.png)
 
-**Status: signed off.** The frozen RTL (commit 2e92faa) went through the flow
-of commit 3c5ed09 as run 15: run 14's database (every stage up to the
-post-route ECO stage, from an empty build folder) through the last repair
-stage, `5_4_fix`, then one whole `make signoff SIGNOFF_FLAGS=--record`. The
-verdict is **`SIGNOFF PASS`** with 29 checks passed and nothing pending,
-among them setup (+0.025 ns at the slow corner) and hold (+0.043 ns) in both
-modes at every corner, DRC (44 min, no marker), LVS, equivalence, clocks,
-electrical, power (113.31 mW) and IR (0.56% VDD, 0.50% VSS). Every own check
-passes, the decision loop at +0.208 ns slow. `runs/signoff.csv` is that
-run's record, and the release run on it passed too: see
-[Release 1.0](#release-10).
+**Status: signed off, releases 1.0 and 1.1.** Release 1.0 is the frozen RTL
+(commit 2e92faa) through the flow of commit 3c5ed09 as run 15: run 14's
+database (every stage up to the post-route ECO stage, from an empty build
+folder) through the last repair stage, `5_4_fix`, then one whole
+`make signoff SIGNOFF_FLAGS=--record`. The verdict is **`SIGNOFF PASS`** with
+29 checks passed and nothing pending, among them setup (+0.025 ns at the slow
+corner) and hold (+0.043 ns) in both modes at every corner, DRC (44 min, no
+marker), LVS, equivalence, clocks, electrical, power (113.31 mW) and IR
+(0.56% VDD, 0.50% VSS). Every own check passes, the decision loop at
++0.208 ns slow. Release 1.1 is 1.0's layout with ECO 1, which registers the
+engine's step enable beside its loads (run 16): **`SIGNOFF PASS`** with
+30 checks passed, setup +0.052 ns and hold +0.042 ns, and every step path
+over 1.0 ns; see [Release 1.1](#release-11). `runs/signoff.csv` holds both
+runs' records.
 
 `runs/closure.rst` records the closure runs.
 
@@ -95,6 +98,69 @@ spread over four leaf nets of the tree, the engine's `step` enable that
 relies on the tree stage's repair, two surviving mutants that cannot reach
 an output, and figures that rest on the kit's SRAM models.
 
+## Release 1.1
+
+Release 1.1 is release 1.0's layout with one ECO, which registers the
+engine's clock-gate enable `step` beside its loads (`runs/eco_step.rst`).
+In 1.0 the sequencer decodes `step` from its counters, and one net takes it
+across the die to the engine's clock gate, which is clocked 2.9 ns ahead of
+the counters, and to both delay memories: the gate's enable met by
+0.079 ns. In 1.1 the sequencer decodes the step of the next cycle from the
+same counters, and one register beside the gate and one beside each delay
+memory take it. No output moves by a cycle.
+
+The frozen RTL and 1.0's flow are not edited, so `make` still rebuilds 1.0.
+`eco/step_early.patch` changes a copy of the RTL and `eco/step_early_bench.patch`
+the unit benches, and `make eco` builds the ECO in `build/eco1/`: the patched
+copy and its synthesis, the stage `flow/ordos_eq/eco_step.tcl` on 1.0's last
+repair stage, then 1.0's last repair stage and final stage on its result.
+`signoff/ordos_eq_eco1.toml` signs it off with the same locked limits, a
+`[frozen]` table against 1.0's database (ports, pins, pin order, outline and
+placement) and goals on the cells added and removed.
+
+Run 16 is ECO 1 on run 15's layout, made by `make eco` at commit 7d6135b
+from run 15's build folder, and signed off by
+`make eco-signoff SIGNOFF_FLAGS=--record`: `SIGNOFF PASS ordos_eq_eco1:
+30 passed`, whose record is in `runs/signoff.csv` (commit e16bf4a). The
+patched unit benches and the six own checks passed too, the step paths among
+them. Its main figures against 1.0 are listed below, from sign-off unless
+another source is named.
+
+| Figure | Release 1.0 (run 15) | Release 1.1 (run 16) |
+| --- | --- | --- |
+| Setup, slow corner | +0.025 ns | **+0.052 ns** |
+| Hold, worst (fast) | +0.043 ns | +0.042 ns |
+| Decision loop, slow | +0.208 ns | +0.207 ns (`decision_loop_slack`) |
+| Step enable into the engine's clock gate, slow | +0.079 ns | **+3.489 ns** (`check-step-paths`) |
+| Step paths into the delay memories, slow / worst hold | +0.870 ns / +0.396 ns | +4.906 ns / +0.083 ns (`check-step-paths`) |
+| Cells | 95,114 | 95,157: 116 added, 3 removed, none of 1.0's moved (`frozen`) |
+| Power, IR drop | 113.31 mW, 0.56% | 113.37 mW, 0.56% |
+| DRC, LVS, equivalence | pass | pass (DRC 48 min, no marker) |
+| Pins, outline, SDC | frozen | unchanged (`frozen`; views compared by `scripts/compare_views.py`) |
+| Throughput | 1,664 cycles per block | 1,664 (`bench_cycles_per_block`) |
+
+Release 1.1 of `ordos_eq` is the layout of run 16. On commit e16bf4a, with
+run 16's build, `signoff run signoff/ordos_eq_eco1.toml --release` gave
+`SIGNOFF PASS ordos_eq_eco1: 31 passed` with the release bars on, the
+record check among them (18 of 18 figures within their bounds of
+`runs/signoff.csv`). Its DRC ran 880 s here against 2,871 s in the recording
+run; why the two runs' times differ was not looked into. Release 1.1 contains
+all of release 1.0, the two patches under `eco/`, the ECO's stage and
+configuration, and the hand-off views that `make views` writes into
+`build/eco1/views/`.
+
+What an integrator sees change is in the integration notes (Ordos-EQ
+Integration Notes, section 10): no pin, outline or constraint, functional
+port arcs within 0.001 ns, scan port arcs within 0.016 ns, and two scan
+chains one or two flops longer.
+
+The known weaknesses of 1.1 are those of 1.0 below without the step enable,
+and these: the setup margin is still thin (+0.052 ns), the hold slack into
+`u_dly64`'s enables is 0.083 ns at the fast corner, the register beside
+`u_dly64` hangs on a new leaf buffer, the ECO's stage and configuration repeat
+parts of 1.0's, its review came after two development trials, and a whole
+`make signoff` from an empty build folder was not run for 1.1.
+
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's function checks
@@ -108,8 +174,11 @@ database and the floorplan check, and ends with a line `N passed, M failed`.
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis, floorplan, grid, scan, placement under `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS |
-| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode and the pin plan under `build/flow/views/` |
-| `make signoff` | every stage from a clean build, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` from a passing run) |
+| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode and the pin plan under `build/flow/views/`, and those of ECO 1 under `build/eco1/views/` |
+| `make signoff` | every stage from a clean build, ECO 1 included, then `signoff run` and the project's own checks on release 1.0 and on ECO 1 (`SIGNOFF_FLAGS=--record` writes both configurations' figures into `runs/signoff.csv`) |
+| `make eco` | ECO 1 under `build/eco1/`: patched RTL copy, its synthesis, the ECO stage, last repair and final stages, GDS |
+| `make eco-signoff` | views of ECO 1, `signoff run signoff/ordos_eq_eco1.toml`, the patched unit benches (`make eco-unit`) and the own checks with the step paths (`make eco-checks`) |
+| `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
 | `bash tests/bench/run.sh` | the testbench's eleven runs in Verilator |
 | `python3 -m model.selftest` | the reference model's self-checks |
 | `python3 -m model.schedule --check` | the cycle-exact schedule check |
@@ -137,14 +206,15 @@ be a link to a cache folder.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, a copy of the customer's locked bench |
 | `model/` | bit-exact reference model and schedule model |
 | `tests/cases/` | stimulus and expected vectors, written by `tests/cases/generate.py` |
 | `tests/unit/` | unit benches of the engine, DFE, split, spectral, ring, input port and sequencer |
 | `tests/checks/`, `scripts/` | the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library and the stage scripts of `ordos_eq` |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of 1.0 and ECO 1, locked limits and the pending list |
+| `eco/` | patches of ECO 1 to copies of the RTL and the unit benches |
 | `runs/` | run table, run records and layout pictures |
 
 ## Known weaknesses
@@ -173,14 +243,32 @@ empty.
   Hanging the gates on one net would undo the balancing that the tree
   builder put between their subtrees, which differ in size, and was not
   tried.
-- The engine's clock-gate enable `step` is decoded from the sequencer's
-  cycle count and drives the gate and both delay memories on one net. The
-  gate is clocked about 2.9 ns before the registers that launch `step`, so
-  this path relies on the tree stage's repair (run 14: -1.367 ns before it,
-  met after it). The lasting fix is in the RTL, which is frozen: decode
-  `step` a cycle early and register one copy beside the gate and each delay
-  memory.
-- The setup margin at the slow corner is thin: +0.025 ns on
+- In release 1.0 the engine's clock-gate enable `step` is decoded from the
+  sequencer's counters and drives the gate and both delay memories on one
+  net. The gate is clocked about 2.9 ns before the counters, so this path
+  relies on the tree stage's repair (run 14: -1.367 ns before it) and meets
+  by 0.079 ns (`check-step-paths` on run 15). Release 1.1 removes this by
+  ECO 1.
+- ECO 1 hangs the register beside `u_dly64` on a new leaf buffer of the
+  clock tree, because every leaf near the memory already drives eight
+  sinks, the kit's fanout limit. The tree was not balanced again around it.
+- The ECO stage's setup repair works with a margin of 0.05 ns, so it also
+  buffered 1.0's worst endpoint (`ri_high_q[27]`, +0.025 ns in 1.0), which
+  the change does not touch, and 1.0's last repair stage then buffered one
+  sequencer path that shares the counters' buffers with the new taps
+  (`drain_q[4]`, -0.007 ns after the ECO's routing).
+- The review of ECO 1 was made after two development trials of the stage,
+  and before the run of record (design review record, section 5).
+- In 1.1 the hold slack from the new registers into the delay memories'
+  enables is small at the fast corner, because the registers sit next to
+  the pins: 0.083 ns into `u_dly64`'s `A_REN` and 0.123 ns into its `A_MEN`
+  (`check-step-paths`, run 16; 1.0: 0.396 ns over the long net).
+- A whole `make signoff` from an empty build folder was not run for 1.1. Run
+  16 took run 15's build folder, whose input stamps equal those of this
+  commit's 1.0 stages, so `make` started at the ECO, and 1.0's sign-off was
+  not repeated in that run.
+- The setup margin at the slow corner is thin: in 1.1 +0.052 ns on
+  `u_spectral_unit.u_multiplier.ri_low_q[22]` (run 16). In 1.0 +0.025 ns on
   `u_spectral_unit.u_multiplier.ri_high_q[27]`, the next endpoint at
   +0.052 ns and 15 of 18,570 within 0.1 ns, most of them in the spectral
   unit's multiplier (run 15). Each
@@ -194,9 +282,12 @@ empty.
   change upstream of that stage moves the wires again, so the margin is
   that of this layout only.
 - `flow/ordos_eq/eco_fix.tcl` repeats the opening of `eco.tcl` and its
-  `timing_met` procedure, and the antenna loop of `route.tcl`. Sharing them
-  would change the inputs of the route and ECO stages, which run 15 takes
-  from run 14, and is left to the next change of those stages.
+  `timing_met` procedure, and the antenna loop of `route.tcl`, and
+  `flow/ordos_eq/eco_step.tcl` repeats `eco_fix.tcl`'s cell signature, lock
+  around legalization and antenna loop. Sharing them would change the inputs
+  of 1.0's stages, which the ECO must leave as released.
+  `signoff/ordos_eq_eco1.toml` repeats 1.0's configuration below its
+  `[files]` table for the same reason.
 - The resizer counts antenna diodes as loads. The post-route repair takes
   the diodes off their nets while it runs and puts them back after; the
   global-route stage's repair runs before its diodes are placed. Up to nine
