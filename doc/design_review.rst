@@ -245,12 +245,12 @@ the SRAM read budget held. The findings are listed in the following table.
 Release 1.1 decodes the engine's ``step`` a cycle early and registers it
 beside the engine's clock gate and each delay memory, as an ECO on the
 routed database of release 1.0 (``runs/eco_step.rst``). The RTL patch and the
-ECO stage were reviewed against the schedule of the specification by a
-reviewer who had no part in them, after two development trials of the stage
-and before the run of record, run 16. The reviewer worked the step of every
-cycle of a stall, a period start and end, a core reset in mid-traffic, reset
-release and scan shift through the patch, and evaluated the netlist edit
-against the patched RTL for every register state. Both held. The timing and
+ECO stage were reviewed against the schedule of the specification, apart
+from their writing, after two development trials of the stage and before the
+run of record, run 16. The review worked the step of every cycle of a stall,
+a period start and end, a core reset in mid-traffic, reset release and scan
+shift through the patch, and evaluated the netlist edit against the patched
+RTL for every register state. Both held. The timing and
 naming faults that the review found are listed in the following table.
 
 .. list-table::
@@ -284,7 +284,7 @@ naming faults that the review found are listed in the following table.
      - The patch decodes the next cycle's step from the present state, with
        each range one count earlier and the period's end and start as
        exceptions, which is no deeper than 1.0's ``step``. The stage copies
-       its cone from the patched RTL's synthesis. The reviewer checked this
+       its cone from the patched RTL's synthesis. The review checked this
        expression, with the period's end and start written out, against
        the next-state form for all 2^27 values of the registers involved.
      - Unit bench ``step_copies`` (copies equal ``step`` every cycle);
