@@ -231,8 +231,13 @@ pin more loaded than in 1.0.
 
 - ``make signoff`` from an empty build folder was not run for release 1.1.
   Run 16 took run 15's build folder, whose stamps equal those of a clean
-  build of this commit, so ``make`` started at the ECO; 1.0's sign-off was
-  not repeated.
+  build of this commit, so ``make`` started at the ECO. One whole
+  ``make signoff`` (without ``--record``) then ran on that folder at commit
+  60665dc: it rebuilt no stage, wrote both releases' views, and gave
+  ``SIGNOFF PASS ordos_eq: 30 passed`` with 1.0's five own checks and
+  ``SIGNOFF PASS ordos_eq_eco1: 31 passed`` with the three patched unit
+  benches and 1.1's six own checks, the record check 18 of 18 in both;
+  ``make`` exited 0.
 - The two trials of section 4 were not signed off.
 - The hold of the step registers' scan links was read by the flow's hold
   repair at every corner with ``scan_en`` free, not by a separate shift-mode

@@ -265,8 +265,10 @@ empty.
   (`check-step-paths`, run 16; 1.0: 0.396 ns over the long net).
 - A whole `make signoff` from an empty build folder was not run for 1.1. Run
   16 took run 15's build folder, whose input stamps equal those of this
-  commit's 1.0 stages, so `make` started at the ECO, and 1.0's sign-off was
-  not repeated in that run.
+  commit's 1.0 stages, so `make` started at the ECO. One `make signoff` on
+  that folder (commit 60665dc) rebuilt no stage and gave `SIGNOFF PASS` for
+  both configurations (1.0: 30 passed, 1.1: 31 passed, each with its own
+  checks), and `make` exited 0.
 - The setup margin at the slow corner is thin: in 1.1 +0.052 ns on
   `u_spectral_unit.u_multiplier.ri_low_q[22]` (run 16). In 1.0 +0.025 ns on
   `u_spectral_unit.u_multiplier.ri_high_q[27]`, the next endpoint at
