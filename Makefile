@@ -79,37 +79,55 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/$(DESIGN)/floorplan.tcl
+	@rm -f $@.running
 
 global: $(BUILD)/3_1_global.odb
 $(BUILD)/3_1_global.odb: $(BUILD)/global.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/3_1_global.log flow/$(DESIGN)/global_place.tcl
+	@rm -f $@.running
 
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/place.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/$(DESIGN)/place.tcl
+	@rm -f $@.running
 
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/$(DESIGN)/cts.tcl
+	@rm -f $@.running
 
 grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/$(DESIGN)/global_route.tcl
+	@rm -f $@.running
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/$(DESIGN)/route.tcl
+	@rm -f $@.running
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/eco.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
+	@rm -f $@.running
 
 $(BUILD)/5_4_fix.odb: $(BUILD)/fix.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
+	@rm -f $@.running
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
+	@touch $@.running
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/$(DESIGN)/final.tcl
+	@rm -f $@.running
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -124,10 +142,12 @@ LAYOUTS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS
 
 # $(call stream_gds,FOLDER) streams FOLDER/6_final.def into FOLDER/6_final.gds.
 define stream_gds
+	@touch $@.running
 	klayout -zz -r flow/lib/stream.py -rd in_def=$(1)/6_final.def -rd out_gds=$(1)/6_final.gds -rd top=$(DESIGN) \
 		-rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 		-rd lefs="$(GDS_LEFS)" -rd layouts="$(LAYOUTS)" 2>&1 | tee $(1)/6_gds.log
 	@test -f $(1)/6_final.gds
+	@rm -f $@.running
 endef
 
 gds: $(BUILD)/6_final.gds
@@ -288,20 +308,26 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/step.inputs
 	@mkdir -p $(ECO_BUILD)/reports
 	python3 flow/$(DESIGN)/eco_cone.py $(ECO_BUILD)/1_synth.v $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 		$(ECO_BUILD)/step_cone.tcl $(foreach register,$(ECO_REGISTERS),'$(register)')
+	@touch $@.running
 	$(ECO_FLOW) ECO_BASE=$(abspath $(BUILD)) $(OPENROAD) -log $(ECO_BUILD)/5_3_step.log flow/$(DESIGN)/eco_step.tcl
+	@rm -f $@.running
 
 $(ECO_BUILD)/fix.inputs: $(ECO_BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl \
 		$(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO_BUILD)/5_4_fix.odb: $(ECO_BUILD)/fix.inputs
+	@touch $@.running
 	$(ECO_FLOW) $(OPENROAD) -log $(ECO_BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
+	@rm -f $@.running
 
 $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.inputs
+	@touch $@.running
 	$(ECO_FLOW) $(OPENROAD) -log $(ECO_BUILD)/6_final.log flow/$(DESIGN)/final.tcl
+	@rm -f $@.running
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/lib/stream.py
 	$(call stream_gds,$(ECO_BUILD))
@@ -331,14 +357,18 @@ $(ECO2_BUILD)/size.inputs: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef fl
 
 $(ECO2_BUILD)/5_3_sized.odb: $(ECO2_BUILD)/size.inputs
 	@mkdir -p $(ECO2_BUILD)/reports
+	@touch $@.running
 	$(ECO2_FLOW) ECO_BASE=$(abspath $(ECO_BUILD)) $(OPENROAD) -log $(ECO2_BUILD)/5_3_size.log flow/$(DESIGN)/eco_clock_size.tcl
+	@rm -f $@.running
 
 $(ECO2_BUILD)/clock.inputs: $(ECO2_BUILD)/5_3_sized.odb flow/$(DESIGN)/eco_clock_route.tcl flow/$(DESIGN)/eco_clock_lib.tcl \
 		flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO2_BUILD)/5_3_clock.odb: $(ECO2_BUILD)/clock.inputs
+	@touch $@.running
 	$(ECO2_FLOW) $(OPENROAD) -log $(ECO2_BUILD)/5_3_clock.log flow/$(DESIGN)/eco_clock_route.tcl
+	@rm -f $@.running
 
 $(ECO2_BUILD)/margin.inputs: $(ECO2_BUILD)/5_3_clock.odb flow/$(DESIGN)/eco_clock_margin.tcl flow/$(DESIGN)/eco_clock_lib.tcl \
 		flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
@@ -347,25 +377,38 @@ $(ECO2_BUILD)/margin.inputs: $(ECO2_BUILD)/5_3_clock.odb flow/$(DESIGN)/eco_cloc
 # The scan chains are 1.1's, since the ECO adds no register.
 $(ECO2_BUILD)/5_route.odb: $(ECO2_BUILD)/margin.inputs
 	cp $(ECO_BUILD)/reports/scan_chains.txt $(ECO2_BUILD)/reports/scan_chains.txt
+	@touch $@.running
 	$(ECO2_FLOW) $(OPENROAD) -log $(ECO2_BUILD)/5_3_margin.log flow/$(DESIGN)/eco_clock_margin.tcl
+	@rm -f $@.running
 
 $(ECO2_BUILD)/fix.inputs: $(ECO2_BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl \
 		$(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO2_BUILD)/5_4_fix.odb: $(ECO2_BUILD)/fix.inputs
+	@touch $@.running
 	$(ECO2_FLOW) $(OPENROAD) -log $(ECO2_BUILD)/5_4_fix.log flow/$(DESIGN)/eco_fix.tcl
+	@rm -f $@.running
 
 $(ECO2_BUILD)/final.inputs: $(ECO2_BUILD)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/final.inputs
+	@touch $@.running
 	$(ECO2_FLOW) $(OPENROAD) -log $(ECO2_BUILD)/6_final.log flow/$(DESIGN)/final.tcl
+	@rm -f $@.running
 
 $(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/6_final.odb flow/lib/stream.py
 	$(call stream_gds,$(ECO2_BUILD))
 
 eco2: $(ECO2_BUILD)/6_final.gds
+
+# A stage that stopped part way, by an error or a kill, leaves its marker
+# behind. Its target may already hold a database that it saved between steps,
+# so the target goes too and the stage runs again from its start. Only one
+# make may therefore work on a build folder at a time.
+STOPPED := $(wildcard $(BUILD)/*.running $(ECO_BUILD)/*.running $(ECO2_BUILD)/*.running)
+$(foreach marker,$(STOPPED),$(info removing $(basename $(marker)) of a stage that stopped)$(shell rm -f $(basename $(marker)) $(marker)))
 
 eco2-views: eco2
 	$(call write_views,$(ECO2_BUILD))
