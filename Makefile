@@ -374,11 +374,20 @@ $(ECO2_BUILD)/margin.inputs: $(ECO2_BUILD)/5_3_clock.odb flow/$(DESIGN)/eco_cloc
 		flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
 	$(stamp)
 
+$(ECO2_BUILD)/5_3_margin.odb: $(ECO2_BUILD)/margin.inputs
+	@touch $@.running
+	$(ECO2_FLOW) MARGIN_ROUND=1 $(OPENROAD) -log $(ECO2_BUILD)/5_3_margin_1.log flow/$(DESIGN)/eco_clock_margin.tcl
+	@rm -f $@.running
+
+$(ECO2_BUILD)/margin2.inputs: $(ECO2_BUILD)/5_3_margin.odb flow/$(DESIGN)/eco_clock_margin.tcl flow/$(DESIGN)/eco_clock_lib.tcl \
+		flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) FORCE
+	$(stamp)
+
 # The scan chains are 1.1's, since the ECO adds no register.
-$(ECO2_BUILD)/5_route.odb: $(ECO2_BUILD)/margin.inputs
+$(ECO2_BUILD)/5_route.odb: $(ECO2_BUILD)/margin2.inputs
 	cp $(ECO_BUILD)/reports/scan_chains.txt $(ECO2_BUILD)/reports/scan_chains.txt
 	@touch $@.running
-	$(ECO2_FLOW) $(OPENROAD) -log $(ECO2_BUILD)/5_3_margin.log flow/$(DESIGN)/eco_clock_margin.tcl
+	$(ECO2_FLOW) MARGIN_ROUND=2 $(OPENROAD) -log $(ECO2_BUILD)/5_3_margin_2.log flow/$(DESIGN)/eco_clock_margin.tcl
 	@rm -f $@.running
 
 $(ECO2_BUILD)/fix.inputs: $(ECO2_BUILD)/5_route.odb flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/extract.tcl flow/lib/corner_spef.tcl \
