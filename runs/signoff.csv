@@ -31,3 +31,19 @@ ordos_eq_eco1,setup_slack_ns,0.052378
 ordos_eq_eco1,synth_cells,99252
 ordos_eq_eco1,timed_endpoints,43273
 ordos_eq_eco1,wire_length_um,4.79948e+06
+ordos_eq_eco2,bench_cycles_per_block,1664
+ordos_eq_eco2,bench_steady_from_ns,44972.5
+ordos_eq_eco2,bench_steady_to_ns,508784
+ordos_eq_eco2,cell_area_um2,1.57302e+06
+ordos_eq_eco2,core_area_um2,3.07381e+06
+ordos_eq_eco2,die_area_um2,3.14985e+06
+ordos_eq_eco2,excepted_endpoints,6306
+ordos_eq_eco2,exceptions,16
+ordos_eq_eco2,hold_slack_ns,0.040542
+ordos_eq_eco2,max_delays_ns,7.147
+ordos_eq_eco2,period_ns,7.147
+ordos_eq_eco2,power_mw,101.06
+ordos_eq_eco2,setup_slack_ns,0.065151
+ordos_eq_eco2,synth_cells,99252
+ordos_eq_eco2,timed_endpoints,43273
+ordos_eq_eco2,wire_length_um,4.80851e+06
