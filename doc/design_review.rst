@@ -374,8 +374,9 @@ findings are listed in the following table.
        ECO 2.
      - Run 17: the routing moved setup at the slow corner from +0.046 to
        -0.010 ns and the margin stage (added after R5) stopped at
-       +0.019 ns; sign-off's ``setup_slack_ns`` goal fails on it and stands
-       in ``signoff/pending``.
+       +0.019 ns, under the goal. Run 18: the margin stage in two rounds,
+       with the endpoints read again after each pass of give-backs, gave
+       +0.065 ns; sign-off met ``setup_slack_ns`` and ``hold_slack_ns``.
    * - R5
      - The routing stage routes about 2,100 of the 2,525 clock nets again,
        and the 0.02 ns that the setup floor leaves for it came from ECO 1's
@@ -386,7 +387,9 @@ findings are listed in the following table.
        the release's margins after extraction.
      - Run 17: the new routes took 0.056 ns of setup and 0.018 ns of fast
        hold, more than the floor allowed for, so a margin stage of its own
-       now follows the routing stage (``eco_clock_margin.tcl``).
+       now follows the routing stage (``eco_clock_margin.tcl``). Run 18:
+       its routing of 164 nets moved setup by +0.004 ns and fast hold by
+       -0.009 ns.
    * - R6
      - The stages read the constraints before the SPEF, so the port
        budgets counted from a reference register chosen without
@@ -404,14 +407,14 @@ findings are listed in the following table.
      - Low
      - None: ``make`` rebuilds the three releases in turn by design. ECO 2
        changes no file that 1.0's or 1.1's stages read.
-     - Stamps of run 17: no stage of 1.0 or 1.1 rebuilt.
+     - Stamps of runs 17 and 18: no stage of 1.0 or 1.1 rebuilt.
    * - R8
      - The configuration had no bound on cells added or resized, and the
        routing stage legalized the resized buffers, which could move them.
      - Medium
      - Goals on ``cells_added`` and ``cells_resized``. Only the added cells
        are legalized, and the stage stops if any cell of 1.1 moved.
-     - Run 17: sign-off ``frozen`` passed (no cell of 1.1 moved or
+     - Runs 17 and 18: sign-off ``frozen`` passed (no cell of 1.1 moved or
        removed).
    * - R9
      - The hold repair's margin of 0.06 ns lies above 1.1's own worst hold
@@ -436,7 +439,8 @@ findings are listed in the following table.
      - Note
      - Sign-off's own power check on run 17 decides.
      - Run 17: 100.78 mW by sign-off, against 100.61 mW by the replay of
-       the sized database.
+       the sized database. Run 18: 101.06 mW by sign-off, against
+       100.97 mW by the replay of the first margin round's database.
    * - R12
      - Removal, step paths, the SRAMs' clock lead, fanout, capacitance and
        IR drop are not guarded by the stage but had room in 1.1 and in
@@ -444,7 +448,7 @@ findings are listed in the following table.
        0.55 ns at the slow corner).
      - Note
      - None.
-     - Run 17: sign-off and ``check-step-paths``.
+     - Runs 17 and 18: sign-off and ``check-step-paths``.
    * - R13
      - The mean clock arrival moves later (trial t4: +0.247 ns slow,
        +0.126 ns typical, +0.057 ns fast), so the latency and port tables

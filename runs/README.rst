@@ -19,7 +19,9 @@ stage, after 1.0's last repair stage ran on the ECO's result. Run 17 is
 ECO 2 on run 16's layout, through ``make eco2`` and ``signoff run`` on
 ``signoff/ordos_eq_eco2.toml``; its margin stage stopped at +0.019 ns, and
 its database was taken on through the last repair and final stages to be
-measured (``power_recovery.rst``).
+measured (``power_recovery.rst``). Run 18 is run 17's build with the
+margin stage in two rounds, through ``make eco2`` and
+``make eco2-judge SIGNOFF_FLAGS=--record``, and is release 1.2.
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
@@ -48,4 +50,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 15   closure.rst            sign-off   +0.025    0.00      +0.043     0         0    1,974,581   +0.21 ns
 16   eco_step.rst           sign-off   +0.052    0.00      +0.042     0         0    1,975,701   +0.21 ns
 17   power_recovery.rst     sign-off   +0.019    0.00      +0.041     0         0    1,938,992   +0.25 ns
+18   power_recovery.rst     sign-off   +0.065    0.00      +0.041     0         0    1,940,091   +0.26 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -11,9 +11,9 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq, release 1.1 (run 16): cells coloured by unit, SRAMs in dark grey, the decision loop's registers boxed](runs/units_16.png)
+![Routed ordos_eq, release 1.2 (run 18): cells coloured by unit, SRAMs in dark grey, the decision loop's registers boxed](runs/units_18.png)
 
-**Status: signed off, releases 1.0 and 1.1.** Release 1.0 is the frozen RTL
+**Status: signed off, releases 1.0, 1.1 and 1.2.** Release 1.0 is the frozen RTL
 (commit 2e92faa) through the flow of commit 3c5ed09 as run 15: run 14's
 database (every stage up to the post-route ECO stage, from an empty build
 folder) through the last repair stage, `5_4_fix`, then one whole
@@ -25,11 +25,11 @@ marker), LVS, equivalence, clocks, electrical, power (113.31 mW) and IR
 +0.208 ns slow. Release 1.1 is 1.0's layout with ECO 1, which registers the
 engine's step enable beside its loads (run 16): **`SIGNOFF PASS`** with
 30 checks passed, setup +0.052 ns and hold +0.042 ns, and every step path
-over 1.0 ns; see [Release 1.1](#release-11). `runs/signoff.csv` holds both
-runs' records. Release 1.2, a second ECO that sizes down the clock tree for
-power, is not signed off yet: its first run (run 17) draws 100.78 mW against
-the goal of 102.0 mW and misses the setup margin of 0.025 ns by 0.0055 ns;
-see [Release 1.2](#release-12).
+over 1.0 ns; see [Release 1.1](#release-11). Release 1.2 is 1.1's layout with ECO 2, which
+sizes down the clock tree for power (run 18): 101.06 mW against 1.1's
+113.37 mW and the goal of 102.0 mW, setup +0.065 ns and hold +0.0405 ns,
+every goal met; see [Release 1.2](#release-12). `runs/signoff.csv` holds
+the records of all three configurations.
 
 `runs/closure.rst` records the closure runs.
 
@@ -69,6 +69,7 @@ another source is named. Timing is at the slow corner
 | Size | at most 190,000 cells | 95,114 cells by sign-off's count, 24 feedback taps | sign-off, run 15 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | sign-off, run 15 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | sign-off, run 15 |
+| Power | no budget; release 1.2 at most 102.0 mW on the workload, typical corner | 113.31 mW (1.0, run 15), 113.37 mW (1.1, run 16), **101.06 mW** (1.2, run 18) | sign-off `power` of each release |
 
 ## Release 1.0
 
@@ -177,48 +178,62 @@ touches no logic, pin, flop or scan chain.
 
 `make eco2` builds the ECO in `build/eco2/` from 1.1's final database with
 three stages of its own and then 1.1's last repair and final stages
-unchanged: `flow/ordos_eq/eco_clock_size.tcl` steps clock buffers down one
+unchanged. `flow/ordos_eq/eco_clock_size.tcl` steps clock buffers down one
 size at a time under setup, hold, decision-loop and clock-slew guards and
-adds hold cells, `eco_clock_route.tcl` routes again only the nets of the
-changed cells, and `eco_clock_margin.tcl` holds the release's margins on the
-extracted routes (0.025 ns setup, 0.20 ns decision loop, 0.04 ns hold).
+adds hold cells, and `eco_clock_route.tcl` routes again only the nets of the
+changed cells. `eco_clock_margin.tcl` then holds the release's margins on
+the extracted routes (0.025 ns setup, 0.20 ns decision loop, 0.04 ns hold)
+in two rounds, each in a session of its own: where a margin is missed, every
+endpoint under 0.06 ns gives back the resized buffers of its launch's own
+part of the clock at 1.1's sizes, the endpoints are read again after each
+pass, hold cells are added, and the changed nets are routed again.
 `signoff/ordos_eq_eco2.toml` signs it off with the same locked limits, a
 `[frozen]` table against 1.1's database (ports, pins, pin order, outline
 and placement) and goals on power, setup, hold and the cells added,
 resized, moved and removed. The plan and stages were reviewed before they
 ran in the build folder (design review record, section 6).
 
-Run 17 is ECO 2 on run 16's layout, made by `make eco2` in run 16's build
-folder (1.0's and 1.1's stages up to date by their stamps) and judged by
-`signoff run signoff/ordos_eq_eco2.toml`. **It is not signed off.** Its
-margin stage stopped at +0.019 ns of setup at the slow corner, under the
-release's 0.025 ns, and `make` was run once more to take the stopped stage's
-database through the last repair and final stages, so that sign-off could
-measure it. Sign-off read `SIGNOFF FAIL ordos_eq_eco2`: 29 checks passed, and `goals` (`setup_slack_ns` 0.019537, at least 0.025) and `record` (no row for ECO 2 yet) failed. The figures of run 17 against 1.1 are
-listed below, from sign-off unless another source is named.
+Run 18 is ECO 2 made by `make eco2` at commit 33ddbfa in the build folder
+of run 17, whose sizing and routing stages it kept by their stamps (run 17,
+the first run, had one margin round and stopped at +0.019 ns). It was
+judged by `make eco2-judge SIGNOFF_FLAGS=--record`, which met all 13 goals
+and recorded ECO 2's figures in `runs/signoff.csv` (commit c2f8dd3); that
+run's verdict was `SIGNOFF FAIL` only because the two pending rows of run 17
+had nothing left to fail under them, and they were removed in the same
+commit. On that commit, with run 18's build,
+`signoff run signoff/ordos_eq_eco2.toml --release` gave
+`SIGNOFF PASS ordos_eq_eco2: 31 passed` with the release bars on, the
+record check among them (18 of 18 figures within their bounds of
+`runs/signoff.csv`). Every own check passed on run 18
+(`make eco2-checks`). Its figures against 1.1 are listed below, from
+sign-off unless another source is named.
 
-| Figure | Release 1.1 (run 16) | Run 17 |
+| Figure | Release 1.1 (run 16) | Release 1.2 (run 18) |
 | --- | --- | --- |
-| Power, typical corner, workload window | 113.37 mW | **100.78 mW** (goal 102.0) |
-| Clock tree | 29.37 mW | 17.08 mW (`make power-split`) |
-| Setup, slow corner | +0.052 ns | **+0.0195 ns** (goal 0.025, missed) |
-| Hold, worst (fast) | +0.042 ns | +0.0405 ns |
-| Decision loop, slow | +0.207 ns | +0.254 ns (`decision_loop_slack`) |
-| Setup endpoints within 0.1 ns, slow | 18 of 18,577 | 27 of 18,577 (sign-off's timing table) |
-| Cells | 95,157 | 95,347: 190 added, 2,068 resized in place, none moved or removed (`frozen`) |
+| Power, typical corner, workload window | 113.37 mW | **101.06 mW** (goal 102.0) |
+| Clock tree with its gates | 29.37 mW | 17.36 mW (`make power-split`) |
+| Setup, slow corner | +0.052 ns | **+0.065 ns** (goal 0.025) |
+| Hold, worst (fast) | +0.042 ns | +0.0405 ns (goal 0.04) |
+| Decision loop, slow | +0.207 ns | +0.255 ns (`decision_loop_slack`) |
+| Setup endpoints within 0.1 ns, slow | 18 of 18,577 | 19 of 18,577 (sign-off's timing table) |
+| Cells | 95,157 | 95,341: 184 added, 2,016 resized in place, none moved or removed (`frozen`) |
 | IR drop | 0.56% | 0.47% |
-| Clock-pin slew (typical), port-register skew (slow) | 88.03 ps, 0.296 ns | 102.98 ps, 0.311 ns (limits 150 ps, 0.5 ns) |
+| Clock-pin slew (typical), port-register skew (slow) | 88.03 ps, 0.296 ns | 103.04 ps, 0.301 ns (limits 150 ps, 0.5 ns) |
 | LVS, equivalence, electrical, antenna | pass | pass |
-| DRC | pass | pass (54 min, no marker) |
-| Pins, outline, SDC | frozen | unchanged (`frozen`; views compared by `scripts/compare_views.py`) |
+| DRC | pass | pass (52 min, no marker) |
+| Pins, outline, source SDC | frozen | unchanged (`frozen`; views compared by `scripts/compare_views.py`) |
+| Throughput | 1,664 cycles per block | 1,664 (`bench_cycles_per_block`) |
 
-The power target is met with 1.2 mW to spare; the setup margin is missed by
-0.0055 ns. `signoff/pending` lists the miss with its figure, and the power
-recovery record says what the next run changes (`runs/power_recovery.rst`,
-section 4.3). What an integrator will see change is in the integration notes
-(Ordos-EQ Integration Notes, section 11): the `clk` latency moves later by
-0.29 ns at the slow corner, and the port arcs and written port delays with
-it.
+![Routed ordos_eq, release 1.2 (run 18): cells coloured by unit](runs/units_18.png)
+
+Release 1.2 contains all of release 1.1, the three ECO 2 stages and their
+configuration, and the hand-off views that `make views` writes into
+`build/eco2/views/`. What an integrator sees change is in the integration
+notes (Ordos-EQ Integration Notes, section 11): no pin, outline or source
+constraint moves, but the `clk` latency is 0.28 ns longer at the slow
+corner, so the written port delays and the port arcs move with it, and the
+hold cells on the `ring_in_data*` inputs move their arcs by up to 0.8 ns
+against a 40 ns period.
 
 ## Use
 
@@ -237,7 +252,7 @@ database and the floorplan check, and ends with a line `N passed, M failed`.
 | `make signoff` | every stage from a clean build, both ECOs included, then `signoff run` and the project's own checks on release 1.0, on ECO 1 and on ECO 2 (`SIGNOFF_FLAGS=--record` writes each configuration's figures into `runs/signoff.csv`) |
 | `make eco` | ECO 1 under `build/eco1/`: patched RTL copy, its synthesis, the ECO stage, last repair and final stages, GDS |
 | `make eco-signoff` | views of ECO 1, `signoff run signoff/ordos_eq_eco1.toml`, the patched unit benches (`make eco-unit`) and the own checks with the step paths (`make eco-checks`) |
-| `make eco2` | ECO 2 under `build/eco2/`: clock-tree sizing, routing of the changed nets and the margin stage on 1.1's final database, then 1.1's last repair and final stages, GDS |
+| `make eco2` | ECO 2 under `build/eco2/`: clock-tree sizing, routing of the changed nets and the margin stage's two rounds on 1.1's final database, then 1.1's last repair and final stages, GDS |
 | `make eco2-signoff` | views of ECO 2, `signoff run signoff/ordos_eq_eco2.toml` and the own checks with the step paths and a decision-loop bound of 0.20 ns (`make eco2-checks`) |
 | `make power-split` | release 1.1's power by kind, unit and component from a sign-off power table (`POWER_DB`, `POWER_RECORD` for another run) |
 | `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
@@ -251,6 +266,12 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
 NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts'
 platform files under `$FLOW_HOME`. `build/` is where every stage writes; it can
 be a link to a cache folder.
+
+A flow stage marks its target with a `.running` file while it runs. A stage
+that stopped part way, by an error or a kill, leaves the mark, and the next
+`make` deletes that target and runs the stage again from its start, since
+some stages save their database between steps. Only one `make` may work on
+a build folder at a time.
 
 ## Documents
 
@@ -281,9 +302,8 @@ be a link to a cache folder.
 
 ## Known weaknesses
 
-The list below holds what the checks showed or left out. `signoff/pending`
-holds the two items that ECO 2's run 17 fails (its setup goal and its
-record); releases 1.0 and 1.1 have none.
+The list below holds what the checks showed or left out. Nothing is
+pending: `signoff/pending` was removed once run 18 met ECO 2's goals.
 
 - Two mutants of the frozen RTL's draw survive the top-level bench, and
   neither can change an output. One holds the read enable of the coefficient
@@ -332,27 +352,28 @@ record); releases 1.0 and 1.1 have none.
   that folder (commit 60665dc) rebuilt no stage and gave `SIGNOFF PASS` for
   both configurations (1.0: 30 passed, 1.1: 31 passed, each with its own
   checks), and `make` exited 0.
-- Release 1.2 is not signed off. Run 17 meets the power goal (100.78 mW)
-  but its setup at the slow corner is +0.0195 ns against the release's
-  0.025 ns, after the margin stage's one round gave back two launch
-  branches of the clock tree (`signoff/pending`; power recovery record,
-  section 4). Its clock tree is weaker than 1.1's (buffers of 2 and 4 on
-  about 1,600 nets), so the latency to the registers is 0.29 ns longer at
-  the slow corner, 27 setup endpoints lie within 0.1 ns against 18 in 1.1,
-  and 190 hold cells were added, among them cells on the `ring_in_data*`
-  inputs that move their Liberty arcs by up to 0.8 ns against a 40 ns
-  period.
+- Release 1.2's clock tree is weaker than 1.1's (buffers of 2 and 4 on
+  about 1,550 nets), so the latency to the registers is 0.28 ns longer at
+  the slow corner and the clock-pin slew is 103 ps against 88 ps. Hold at
+  the fast corner is +0.0405 ns against the release's 0.04 ns, on the same
+  path as in run 17, and 184 hold cells were added, among them cells on the
+  `ring_in_data*` inputs that move their Liberty arcs by up to 0.8 ns
+  against a 40 ns period (run 18).
 - The sizing stage of ECO 2 ran four times on a scratch copy of 1.1's
   database to estimate the saving before its review; the review came before
   any stage ran in the build folder and before any routed run (design
-  review record, section 6). The margin stage repeats a few procedures of
-  the sizing stage, and the ECO 2 configuration repeats 1.1's below
-  `[files]`.
+  review record, section 6). Run 18 kept run 17's sizing and routing stages
+  by their stamps, and only its margin stage is new. The margin stage
+  repeats `pin_cell` of the sizing stage, and the ECO 2 configuration
+  repeats 1.1's below `[files]`. The margin stage's window of 0.06 ns was
+  set from run 17's largest move on routing and was not tried at another
+  value.
 - The whole `make signoff` from an empty build folder for all three
-  configurations has not finished. It was started in a separate folder on
-  commit 004e199, whose files for 1.0's and 1.1's stages are those of this
-  commit (the stages' input stamps hash content), and had reached 1.0's
-  post-route ECO stage when this commit was made.
+  configurations has not finished (power recovery record, section 5). It was
+  started in a separate folder on commit 004e199 and resumed there on later
+  commits, whose files for 1.0's and 1.1's stages are those of 004e199 (the
+  stages' input stamps hash content). 1.0's post-route ECO stage, which had
+  stopped in its third round, was run again from its start.
 - The setup margin at the slow corner is thin: in 1.1 +0.052 ns on
   `u_spectral_unit.u_multiplier.ri_low_q[22]` (run 16). In 1.0 +0.025 ns on
   `u_spectral_unit.u_multiplier.ri_high_q[27]`, the next endpoint at
