@@ -224,7 +224,7 @@ sign-off unless another source is named.
 | Pins, outline, source SDC | frozen | unchanged (`frozen`; views compared by `scripts/compare_views.py`) |
 | Throughput | 1,664 cycles per block | 1,664 (`bench_cycles_per_block`) |
 
-![Routed ordos_eq, release 1.2 (run 18): cells coloured by unit](runs/units_18.png)
+The picture at the top of this file is run 18's layout.
 
 Release 1.2 contains all of release 1.1, the three ECO 2 stages and their
 configuration, and the hand-off views that `make views` writes into
