@@ -388,8 +388,9 @@ findings are listed in the following table.
      - Run 17: the new routes took 0.056 ns of setup and 0.018 ns of fast
        hold, more than the floor allowed for, so a margin stage of its own
        now follows the routing stage (``eco_clock_margin.tcl``). Run 18:
-       its routing of 164 nets moved setup by +0.004 ns and fast hold by
-       -0.009 ns.
+       after its routing of 164 nets the first margin round read
+       +0.065 ns of setup and +0.041 ns of fast hold, against +0.061 ns
+       of setup after its give-backs and 0.05 ns of hold by its repair.
    * - R6
      - The stages read the constraints before the SPEF, so the port
        budgets counted from a reference register chosen without
@@ -400,7 +401,7 @@ findings are listed in the following table.
      - Both ECO 2 stages read the SPEF first, as sign-off does. Port
        budgets and port-register skew are judged by sign-off's timing and
        clock checks.
-     - Run 17: sign-off ``timing`` and ``clocks``.
+     - Runs 17 and 18: sign-off ``timing`` and ``clocks``.
    * - R7
      - ECO 2 depends on 1.1's final database as a make target, so an edit
        of a file that every stage reads would rebuild 1.0 and 1.1 first.
@@ -423,7 +424,7 @@ findings are listed in the following table.
      - Low
      - The margin is 0.05 ns. Endpoints between 0.042 and 0.05 ns still get
        a hold cell each, which the record counts.
-     - Run 17: cells added.
+     - Runs 17 and 18: cells added (190 and 184).
    * - R10
      - The slew guard (0.15 ns at the worst corner) is about 0.10 ns at
        typical, stricter than sign-off's 150 ps, and 16 pins behind clock
@@ -440,7 +441,8 @@ findings are listed in the following table.
      - Sign-off's own power check on run 17 decides.
      - Run 17: 100.78 mW by sign-off, against 100.61 mW by the replay of
        the sized database. Run 18: 101.06 mW by sign-off, against
-       100.97 mW by the replay of the first margin round's database.
+       100.97 mW by a scratch replay of sign-off's power on the first
+       margin round's database with run 16's parasitics.
    * - R12
      - Removal, step paths, the SRAMs' clock lead, fanout, capacitance and
        IR drop are not guarded by the stage but had room in 1.1 and in

@@ -50,5 +50,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 15   closure.rst            sign-off   +0.025    0.00      +0.043     0         0    1,974,581   +0.21 ns
 16   eco_step.rst           sign-off   +0.052    0.00      +0.042     0         0    1,975,701   +0.21 ns
 17   power_recovery.rst     sign-off   +0.019    0.00      +0.041     0         0    1,938,992   +0.25 ns
-18   power_recovery.rst     sign-off   +0.065    0.00      +0.041     0         0    1,940,091   +0.26 ns
+18   power_recovery.rst     sign-off   +0.065    0.00      +0.041     0         0    1,940,091   +0.25 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

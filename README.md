@@ -79,8 +79,8 @@ commit 3c5ed09, signed off by `make signoff SIGNOFF_FLAGS=--record`, whose
 record `runs/signoff.csv` was committed as 8a1ca64. On that commit, with the
 build of run 15, `signoff run signoff/ordos_eq.toml --release` gave
 `SIGNOFF PASS ordos_eq: 30 passed` with the release bars on, the record
-check among them (18 of 18 figures within their bounds of
-`runs/signoff.csv`).
+check among them (its 18 items passed: all 16 recorded figures within
+their bounds of `runs/signoff.csv`, none missing and none unmeasured).
 
 It contains:
 
@@ -147,9 +147,12 @@ another source is named.
 Release 1.1 of `ordos_eq` is the layout of run 16. On commit e16bf4a, with
 run 16's build, `signoff run signoff/ordos_eq_eco1.toml --release` gave
 `SIGNOFF PASS ordos_eq_eco1: 31 passed` with the release bars on, the
-record check among them (18 of 18 figures within their bounds of
-`runs/signoff.csv`). Its DRC ran 880 s here against 2,871 s in the recording
-run; why the two runs' times differ was not looked into. Release 1.1 contains
+record check among them (its 18 items passed: all 16 recorded figures within
+their bounds of `runs/signoff.csv`, none missing and none unmeasured).
+Its DRC ran 880 s here against 2,871 s in the recording run, because for a
+release of over 10,000 cells sign-off leaves out the kit's extra rules
+(590 rules against 862, as its report says), so the full deck passed on
+that GDS in the recording run only. Release 1.1 contains
 all of release 1.0, the two patches under `eco/`, the ECO's stage and
 configuration, and the hand-off views that `make views` writes into
 `build/eco1/views/`.
@@ -170,7 +173,7 @@ parts of 1.0's, its review came after two development trials, and a whole
 
 Release 1.2 is release 1.1's layout with a second ECO that sizes down the
 clock tree (`runs/power_recovery.rst`). The hand-off sheet sets no power
-budget; this release was asked for as 10% below 1.1 on the same workload,
+budget, and this release was asked for as 10% below 1.1 on the same workload,
 at most 102.0 mW, with no timing margin given away. In 1.1 the clock tree
 drew 29.4 mW of 113.37 mW, built from buffers of 8 and 16 sized for the slew
 limit at the slow corner. No other candidate reached 1.5 mW, and the change
@@ -197,15 +200,17 @@ Run 18 is ECO 2 made by `make eco2` at commit 33ddbfa in the build folder
 of run 17, whose sizing and routing stages it kept by their stamps (run 17,
 the first run, had one margin round and stopped at +0.019 ns). It was
 judged by `make eco2-judge SIGNOFF_FLAGS=--record`, which met all 13 goals
-and recorded ECO 2's figures in `runs/signoff.csv` (commit c2f8dd3); that
+and recorded ECO 2's figures in `runs/signoff.csv` (commit c2f8dd3). That
 run's verdict was `SIGNOFF FAIL` only because the two pending rows of run 17
 had nothing left to fail under them, and they were removed in the same
 commit. On that commit, with run 18's build,
 `signoff run signoff/ordos_eq_eco2.toml --release` gave
 `SIGNOFF PASS ordos_eq_eco2: 31 passed` with the release bars on, the
-record check among them (18 of 18 figures within their bounds of
-`runs/signoff.csv`). Every own check passed on run 18
-(`make eco2-checks`). Its figures against 1.1 are listed below, from
+record check among them (its 18 items passed: all 16 recorded figures within
+their bounds of `runs/signoff.csv`, none missing and none unmeasured).
+As for 1.1, the release run ran 590 DRC rules, and the full deck of 862
+rules passed on this GDS in the recording run. Every own check passed on
+run 18 (`make eco2-checks`). Its figures against 1.1 are listed below, from
 sign-off unless another source is named.
 
 | Figure | Release 1.1 (run 16) | Release 1.2 (run 18) |
@@ -353,7 +358,7 @@ pending: `signoff/pending` was removed once run 18 met ECO 2's goals.
   both configurations (1.0: 30 passed, 1.1: 31 passed, each with its own
   checks), and `make` exited 0.
 - Release 1.2's clock tree is weaker than 1.1's (buffers of 2 and 4 on
-  about 1,550 nets), so the latency to the registers is 0.28 ns longer at
+  1,587 nets), so the latency to the registers is 0.28 ns longer at
   the slow corner and the clock-pin slew is 103 ps against 88 ps. Hold at
   the fast corner is +0.0405 ns against the release's 0.04 ns, on the same
   path as in run 17, and 184 hold cells were added, among them cells on the
@@ -364,10 +369,22 @@ pending: `signoff/pending` was removed once run 18 met ECO 2's goals.
   any stage ran in the build folder and before any routed run (design
   review record, section 6). Run 18 kept run 17's sizing and routing stages
   by their stamps, and only its margin stage is new. The margin stage
-  repeats `pin_cell` of the sizing stage, and the ECO 2 configuration
-  repeats 1.1's below `[files]`. The margin stage's window of 0.06 ns was
-  set from run 17's largest move on routing and was not tried at another
-  value.
+  repeats `pin_cell` and `driver_of` of the sizing stage, and the ECO 2
+  configuration repeats 1.1's below `[files]`. The margin stage's window of
+  0.06 ns was set from run 17's largest move on routing. It was compared
+  with 0.09 ns only by a timing estimate on run 17's routed database,
+  without routing (71 against 154 buffers given back, and hold below zero
+  at the slow and fast corners before hold cells at 0.09 ns).
+- The margin stage gives back launch branches on any missed margin, a
+  hold-only miss too, although a give-back makes hold worse (run 18: fast
+  hold +0.032 to +0.006 ns before its hold cells), and it reports no timing
+  between its hold repair and the routing. A setup miss with no resized
+  buffer on its launch branch (a port path, or a branch above a cell that
+  is neither a buffer nor a clock gate) is passed over without a message,
+  so only the second round's final check stops on it. The second round
+  locks the first round's hold cells as if they were 1.1's, and each round
+  saves its database before its final checks, so a stopped round relies on
+  the `.running` marker.
 - The whole `make signoff` from an empty build folder for all three
   configurations has not finished (power recovery record, section 5). It was
   started in a separate folder on commit 004e199 and resumed there on later
