@@ -6,6 +6,7 @@
 
 import argparse
 import filecmp
+import hashlib
 import re
 import sys
 from collections import Counter
@@ -99,13 +100,50 @@ def check_files(folders):
         raise CompareError(f"missing or empty view files: {', '.join(missing)}")
 
 
+# GDS records whose body holds only time stamps: BGNLIB and BGNSTR.
+GDS_STAMPED = (b"\x01\x02", b"\x05\x02")
+
+
+def gds_without_stamps(path):
+    data = path.read_bytes()
+    digest = hashlib.sha256()
+    position = 0
+    while position < len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4 or position + length > len(data):
+            fail(f"{path}: GDS record at byte {position} has length {length}")
+        kind = data[position + 2:position + 4]
+        body = data[position + 4:position + length]
+        digest.update(kind + (bytes(len(body)) if kind in GDS_STAMPED else body))
+        position += length
+    return digest.hexdigest()
+
+
+def spef_without_date(path):
+    digest = hashlib.sha256()
+    with path.open("rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
+
+
+# Views that differ only where the writer stamps the time are reported so.
+def content(old, new):
+    if filecmp.cmp(old, new, shallow=False):
+        return "same"
+    stripped = {".gds": gds_without_stamps, ".spef": spef_without_date}.get(old.suffix)
+    if stripped and stripped(old) == stripped(new):
+        return "same but time stamps"
+    return "differs"
+
+
 def compare_files(folders):
     title("Files")
     rows = []
     for name in view_names():
         old, new = (folders[side] / name for side in SIDES)
-        same = filecmp.cmp(old, new, shallow=False)
-        rows.append([name, f"{old.stat().st_size:,}", f"{new.stat().st_size:,}", "same" if same else "differs"])
+        rows.append([name, f"{old.stat().st_size:,}", f"{new.stat().st_size:,}", content(old, new)])
     table(["view", "old_bytes", "new_bytes", "content"], rows)
 
 
