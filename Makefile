@@ -573,7 +573,7 @@ compact-checks:
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS) check-clock-slew check-compact-floorplan" RTL_FILES="$(COMPACT_RTL)" \
 		CHECKS_BUILD=build/checks-$(COMPACT) CHECKS_DB=$(COMPACT_BUILD)/6_final.odb SCAN_DB=$(COMPACT_BUILD)/6_final.odb \
 		LOOP_MIN=0.20 SCAN_CHAINS=$(COMPACT_BUILD)/reports/scan_chains.txt LOOP_SPEF_DIR=$(COMPACT_OUT)/parasitics \
-		CHECKS_GDS=$(COMPACT_BUILD)/6_final.gds VIEWS_DIR=$(COMPACT_BUILD)/views \
+		CHECKS_GDS=$(COMPACT_BUILD)/6_final.gds VIEWS_DIR=$(COMPACT_BUILD)/views VIEWS_DIE="2351.52 1175.58" \
 		STEP_DB=$(COMPACT_BUILD)/6_final.odb STEP_SPEF_DIR=$(COMPACT_OUT)/parasitics COMPACT_CHECK_DB=$(COMPACT_BUILD)/6_final.odb \
 		SLEW_DB=$(COMPACT_BUILD)/6_final.odb SLEW_SPEF_DIR=$(COMPACT_OUT)/parasitics
 

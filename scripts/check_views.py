@@ -22,7 +22,7 @@ from view_readers import (ParseError, clock_tree_latency, constraint_value, libe
 ROOT   = Path(__file__).resolve().parent.parent
 DESIGN = "ordos_eq"
 
-DIE       = (2509.92, 1254.96)
+DIE       = (2509.92, 1254.96)   # release 1.x; --die for another slot
 TOLERANCE = 0.01
 CORNERS   = ("slow", "fast", "typical")
 MODES     = ("func", "shift")
@@ -70,8 +70,11 @@ def shorten(items, count=6):
 parser = argparse.ArgumentParser()
 parser.add_argument("views", type=Path)
 parser.add_argument("--jobs", type=int, default=4, help="OpenROAD sessions side by side")
+parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), default=DIE,
+                    help="die width and height in um (default: release 1.x)")
 arguments = parser.parse_args()
 views = arguments.views
+die   = tuple(arguments.die)
 print(f"checking {views}")
 
 # ------------------------------------------------------------------------------
@@ -108,10 +111,10 @@ clock_files = {corner: load(f"{corner} clocks", read_clock_file, views / f"{DESI
 # ------------------------------------------------------------------------------
 if lef:
     width, height = lef["size"]
-    ok = (lef["name"] == DESIGN and abs(width - DIE[0]) <= TOLERANCE and abs(height - DIE[1]) <= TOLERANCE
+    ok = (lef["name"] == DESIGN and abs(width - die[0]) <= TOLERANCE and abs(height - die[1]) <= TOLERANCE
           and lef["origin"] == (0.0, 0.0) and (lef["foreign"] or (None, 0, 0))[1:] == (0.0, 0.0))
     result("outline", ok, f"{lef['name']} {width:.2f} x {height:.2f} um, origin {lef['origin']}, "
-           f"die {DIE[0]:.2f} x {DIE[1]:.2f} um")
+           f"die {die[0]:.2f} x {die[1]:.2f} um")
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -77,7 +77,7 @@ check-topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2_empty.py $(CHECKS_GDS)
 
 check-views:
-	python3 scripts/check_views.py --jobs $(CHECKS_THREADS) $(VIEWS_DIR)
+	python3 scripts/check_views.py --jobs $(CHECKS_THREADS) $(if $(VIEWS_DIE),--die $(VIEWS_DIE)) $(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # All checks
