@@ -413,6 +413,51 @@ error on a net whose global route the round's rerouting left incomplete:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_151516_/Y' and net '_064751_' at grid (1494000, 860400): found route to 1 pins, expected 2
 
 The ECO stage therefore failed on run 22, and its target was left to the
-next ``make`` to remove. Open: the cause of RSZ-0074 in the second round,
-and the multiplier's long wire, which 1.x's last repair stage (a buffer
-beside the driver of each slow pin) is built to mend.
+next ``make`` to remove.
+
+3.1 The ECO stage's repair on the routed database
+-------------------------------------------------
+
+The resizer builds the tree of a net that it would buffer from the global
+routes held in the session. On the routed database that fails: run 22's
+first round logged 1,001 warnings ``RSZ-0075`` ("makeBufferedNet failed for
+driver", 169 drivers, stopped by the message limit) and its setup repair
+inserted no buffer, and no round of 1.x's stage on run 15 inserted one
+either (221 such warnings). The second round's ``RSZ-0074`` is the same step
+stopping with an error. Three changes to the stage were tried on run 22's
+route database, each in the derivative's own
+``flow/ordos_eq_compact/eco.tcl``, which wraps one command of 1.x's
+``eco.tcl`` and then runs it:
+
+===  ====================================================  ==========================================================
+No.  Change                                                What it gave
+===  ====================================================  ==========================================================
+1    a full global route before each round                 with the wires in place the global router routed no net;
+                                                           with them removed first it routed 114,494 nets in 45 s
+                                                           without overflow, but the first round gave the same
+                                                           1,001 warnings, moves and estimate (-0.457 ns), and the
+                                                           global route replaced the extraction in the timer with
+                                                           its estimates (decision loop +0.785 ns against -0.046
+                                                           ns, in a trial session), so the extraction had to be
+                                                           read again (which gave the extracted figures back);
+                                                           stopped in round 1
+2    setup repair without buffering (``-skip_buffering``)  round 1 made exactly the moves of run 22's first round
+                                                           (230 cells resized, 387 pin swaps, -0.457 ns on its
+                                                           estimates) in less time; no buffer can then come from
+                                                           the stage; stopped in round 1 to try change 3, then run
+                                                           as the stage
+3    the last repair stage's way: route guides cleared     round 1 inserted 783 buffers, resized 224 cells and
+     and changed nets estimated from the placement, and    swapped 330 pins, for -0.336 ns on its estimates; routed
+     all nets routed globally after the repair             to no marker (55 antenna diodes), it read -1.725 ns at
+                                                           the slow corner, on the DFE's error registers
+                                                           (``u_dfe.error_q[2]``, ``err[1]``), with hold at -0.008
+                                                           ns and the loop at +0.082 ns; round 2 stopped on
+                                                           ``EST-0104`` (inconsistent parasitics state) when it set
+                                                           the placement as the source again
+===  ====================================================  ==========================================================
+
+Change 3 is how 1.x's last repair stage (``eco_fix.tcl``) works around the
+same failure, for a few pins. On the whole block the placement's estimates of
+783 new nets read 1.4 ns better than their routes, so the stage runs with
+change 2, and the buffers that long wires need are left to the last repair
+stage, which places them beside their drivers.

@@ -3,10 +3,8 @@
 # Post-route timing repair of the compact derivative
 # ==============================================================================
 
-# The stage is 1.x's, with one change: each round repairs with the trees and
-# estimates of the placement, as the last repair stage (eco_fix.tcl) does, in
-# place of the global routes held in the session, and routes the block
-# globally again after its repair.
+# The stage is 1.x's, with one change: its setup repair does not try to
+# buffer (repair_timing -setup ... -skip_buffering).
 #
 # On the routed database the resizer builds the tree of a net that it would
 # buffer from the global routes held in the session, and that fails here:
@@ -14,41 +12,38 @@
 #   round, the setup repair inserted no buffer. It only resized cells and
 #   swapped pins, while it logged failed trees (RSZ-0075, "makeBufferedNet
 #   failed for driver"): 221 warnings in run 15's stage, and 1,001 in run 22's
-#   first round, where the message limit stopped them. Run 22's first round
-#   left setup at -0.888 ns after routing.
-# - In run 22's second round, after the antenna repair on the detailed
-#   routes, the same step stopped the stage at the repair's first move:
+#   first round, where the message limit stopped them.
+# - In run 22's second round, after the antenna repair on the detailed routes,
+#   the same step stopped the stage at the repair's first move:
 #     [ERROR RSZ-0074] Failed to build tree from global routes for pin
 #     '_151516_/Y' and net '_064751_' ... found route to 1 pins, expected 2
 #   on a net of three pins beside each other whose guides reach every pin.
-# A full global route of the placement before the round (with the wires
-# removed first, since the global router leaves a net with detailed wires
-# unrouted) did not mend the trees: the first round then gave the same 1,001
-# warnings, moves and result. The last repair stage met the same failure in
-# 1.x and clears the route guides and sets the placement as the source of
-# the estimates of changed nets; that is done here at the point where 1.x's
-# round opens its incremental route. Every other net keeps the extraction
-# that the stage read. Where 1.x's round closes the incremental route, after
-# it has removed every signal wire, the block is routed globally anew with
-# the global-route stage's layer adjustments and without congestion allowed,
-# since the guides are gone.
-rename global_route compact_global_route
-proc global_route {args} {
-    if {"-start_incremental" in $args} {
-        grt::clear_route_guides
-        est::set_parasitics_src placement
-        puts "round repair: route guides cleared, changed nets estimated from the placement"
-        return
+# Two other changes were tried first on run 22, each stopped in its first or
+# second round:
+# - A full global route of the placement before each round, with the wires
+#   removed first since the global router leaves a net with detailed wires
+#   unrouted: the first round's setup repair then gave the same 1,001
+#   warnings, the same moves and the same result (-0.457 ns on its
+#   estimates), so fresh routes do not mend the trees. The global route also
+#   replaced the extraction in the timer with its own estimates.
+# - The last repair stage's way (route guides cleared, changed nets estimated
+#   from the placement, all nets routed globally after the repair): the first
+#   round inserted 783 buffers for -0.336 ns on its estimates, and routed it
+#   read -1.725 ns (the DFE's error registers), against -0.888 ns after 1.x's
+#   first round; the second round then stopped on EST-0104 (inconsistent
+#   parasitics state) when it set the placement as the source again.
+# Buffering is therefore left out of the setup repair. On run 22's first
+# round that gave exactly the moves of 1.x's stage (230 cells resized and 387
+# pins swapped either way). The buffers that a long wire
+# needs come from the last repair stage (eco_fix.tcl), which places them
+# beside the driver itself. The hold repair inserts its buffers without such
+# trees and is unchanged.
+rename repair_timing compact_repair_timing
+proc repair_timing {args} {
+    if {"-setup" in $args && "-skip_buffering" ni $args} {
+        lappend args -skip_buffering
     }
-    if {"-end_incremental" in $args} {
-        dict for {layer adjustment} $::route_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        set options [lsearch -all -inline -not -exact $args -end_incremental]
-        uplevel 1 [list compact_global_route -congestion_iterations 30 {*}$options]
-        return
-    }
-    uplevel 1 [list compact_global_route {*}$args]
+    uplevel 1 [list compact_repair_timing {*}$args]
 }
 
 source [file join $release_dir eco.tcl]
