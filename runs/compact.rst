@@ -453,11 +453,17 @@ No.  Change                                                What it gave
                                                            (``u_dfe.error_q[2]``, ``err[1]``), with hold at -0.008
                                                            ns and the loop at +0.082 ns; round 2 stopped on
                                                            ``EST-0104`` (inconsistent parasitics state) when it set
-                                                           the placement as the source again
+                                                           the placement as the source again; the worst path ran
+                                                           through 20 ``sg13g2_buf_1`` rebuffers in a row: of the
+                                                           round's 1,070 rebuffers, 577 were driven by another
+                                                           (287 rebuffers and no such chain before the round)
 ===  ====================================================  ==========================================================
 
 Change 3 is how 1.x's last repair stage (``eco_fix.tcl``) works around the
-same failure, for a few pins. On the whole block the placement's estimates of
-783 new nets read 1.4 ns better than their routes, so the stage runs with
-change 2, and the buffers that long wires need are left to the last repair
-stage, which places them beside their drivers.
+same failure, for a few pins. On the whole block its repair strung chains of
+rebuffers, the failure that ``remove_rebuffer_chains`` of the flow library
+mends at the earlier stages and that 1.x's ECO stage does not call, and its
+second round stopped on a tool error. The stage therefore runs with change 2,
+and the buffers that long wires need are left to the last repair stage,
+which places them beside their drivers. Change 3 with the chains removed
+after each repair, and the parasitics source set once, is untried.
