@@ -467,3 +467,40 @@ second round stopped on a tool error. The stage therefore runs with change 2,
 and the buffers that long wires need are left to the last repair stage,
 which places them beside their drivers. Change 3 with the chains removed
 after each repair, and the parasitics source set once, is untried.
+
+3.2 Where run 22's routed database misses
+-----------------------------------------
+
+Run 22's route database was timed again in a session of its own, on the ECO
+stage's extraction (``5_3_eco_before.spef``, read at each corner through
+1.x's scaling, with the constraints read after ``::clock_tree_built`` was
+set), which gave the stage's figures (-0.819 ns at the slow corner). 61
+endpoints of the ``clk`` group fail at the slow corner within the first 60
+listed, and they fall into three kinds:
+
+==========================================  ========  =================================================================
+Endpoint                                    Slack     Cause read from the path
+==========================================  ========  =================================================================
+``u_dfe.u_gate_coef.u_cell/GATE``           -0.819    the enable from the core reset synchronizer ends in an
+                                                      ``sg13g2_nand2b_1`` driving 0.134 pF (1.25 ns slew, 1.12 ns) to
+                                                      the gate, which the tree stage moved to the loop's centroid;
+                                                      the gate is clocked at 2.574 ns, the synchronizer at 5.370 ns
+``u_spectral_unit.u_multiplier.             -0.69     an ``sg13g2_xor2_1`` driving 0.094 pF (0.99 ns) and a
+ri_low_q[18]``                                        ``sg13g2_buf_2`` at its far end (0.46 ns)
+``u_dfe.err[11]``, ``error_q[*]``, 13 of    -0.31 to  launched under ``u_gate_loop`` at 5.785 ns (the loop branch, the
+them                                        -0.56     tree stage's three capture buffers and eight levels below the
+                                                      gate) and captured under ``u_gate_output`` at 4.863 ns (+0.218
+                                                      ns of common path): 0.70 ns of skew against 6.41 ns of logic
+``u_dfe.g_tap[14].u_tap.coef_acc_q[*]``,    -0.25 to  taps' update and accumulator paths with 0.24 to 0.55 ns of skew
+``g_tap[2].u_tap.multiple[*]``, 30 or so    -0.54     against them and drivers of size 1 or 2 on 0.06 to 0.13 pF
+==========================================  ========  =================================================================
+
+Two causes stand out. Drivers of the smallest size on long wires (the gate
+enable, the multiplier) need a buffer beside the driver, which the last
+repair stage places and the ECO stage's repair cannot (section 3.1). And the
+tree stage's loop capture step delays the clock of every register under
+``u_gate_loop``, not only of the decision copies: the paths from those
+registers to the error registers under ``u_gate_output`` lose that delay.
+Run 21's what-if, which found no other path made worse by the step, read the
+route stage's SPEF in a fresh session whose figures differed from the
+stage's report by 0.8 ns, so it could not show this.
