@@ -474,9 +474,9 @@ after each repair, and the parasitics source set once, is untried.
 Run 22's route database was timed again in a session of its own, on the ECO
 stage's extraction (``5_3_eco_before.spef``, read at each corner through
 1.x's scaling, with the constraints read after ``::clock_tree_built`` was
-set), which gave the stage's figures (-0.819 ns at the slow corner). 61
-endpoints of the ``clk`` group fail at the slow corner within the first 60
-listed, and they fall into three kinds:
+set), which gave the stage's figures (-0.819 ns at the slow corner). The 60
+worst endpoints of the ``clk`` group at the slow corner (-0.819 to -0.25 ns)
+fall into these kinds:
 
 ==========================================  ========  =================================================================
 Endpoint                                    Slack     Cause read from the path
@@ -492,7 +492,9 @@ them                                        -0.56     tree stage's three capture
                                                       gate) and captured under ``u_gate_output`` at 4.863 ns (+0.218
                                                       ns of common path): 0.70 ns of skew against 6.41 ns of logic
 ``u_dfe.g_tap[14].u_tap.coef_acc_q[*]``,    -0.25 to  taps' update and accumulator paths with 0.24 to 0.55 ns of skew
-``g_tap[2].u_tap.multiple[*]``, 30 or so    -0.54     against them and drivers of size 1 or 2 on 0.06 to 0.13 pF
+``g_tap[2].u_tap.multiple[*]``, 30 or so    -0.54     against them and drivers of size 1 or 2 on 0.06 to 0.13 pF;
+                                                      two SRAM enables (``u_coef``, ``u_buf`` ``A_MEN``) at -0.31
+                                                      and -0.25 ns
 ==========================================  ========  =================================================================
 
 Two causes stand out. Drivers of the smallest size on long wires (the gate
