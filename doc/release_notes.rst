@@ -304,12 +304,24 @@ balance buffers of ``sg13g2_buf_4``, 811 of 836 upper buffers and 925 of
 1,230 leaves stepped down), for 14.56 mW on placement estimates. Run 21
 routed to no marker with the decision loop at -0.204 ns. Run 22 delays the
 loop's capture gate by three buffers at the tree stage and routed to no
-marker at -0.819 ns of setup and -0.046 ns in the loop. 1.x's post-route
-ECO stage took the loop to +0.146 ns and hold to zero at every corner in its
-first round, left setup at -0.888 ns, and failed in its second round on a
-tool error (RSZ-0074, an incomplete global route after the first round's
-rerouting), which is open. Power, IR drop, DRC, LVS and the own checks on
-the final layout are not measured yet.
+marker at -0.819 ns of setup and -0.046 ns in the loop.
+
+On the routed database, 1.x's post-route ECO stage cannot buffer: the
+resizer fails to build the trees of the nets that it would buffer from the
+session's global routes (1,001 warnings ``RSZ-0075`` in run 22's first round;
+no setup buffer in any round of 1.x's stage either), and in run 22's second
+round the same step stopped the stage (``RSZ-0074``). Of three changes tried
+in the derivative's own ``flow/ordos_eq_compact/eco.tcl`` (run record,
+section 3.1), a fresh global route changed nothing, and repairing on the
+placement's trees and estimates strung rebuffer chains that routed to
+-1.725 ns and stopped on ``EST-0104``. The stage now runs its setup repair
+without buffering, which gave exactly 1.x's moves in the first round, and
+leaves long wires to the last repair stage. The routed misses are of two
+kinds (run record, section 3.2): drivers of the smallest size on long wires,
+and the DFE's paths from the registers under the loop's capture gate, which
+the tree stage delays, to the error registers under ``u_gate_output``
+(0.70 ns of skew against them). Power, IR drop, DRC, LVS and the own checks
+on the final layout are not measured yet.
 
 5. Known weaknesses
 ===================
@@ -340,6 +352,18 @@ ECO 2's goals.
   wire to a gate clocked 2.8 ns ahead of the synchronizer. The repair stages
   are left to buffer it; the tree stage does not place the gates' enable
   logic with them.
+- The post-route ECO stage of 1.x never buffers in its setup repair: on the
+  routed database the resizer cannot build the trees of the nets that it
+  would buffer from the session's global routes (221 warnings ``RSZ-0075``
+  in run 15's stage, 1,001 in run 22's first round), so its rounds only
+  resize and swap pins, and release 1.0's closure rested on the last repair
+  stage for its buffers. The derivative's stage turns buffering off, since
+  the same step stopped run 22's second round with ``RSZ-0074``.
+- Release 2.0's loop capture step delays every register under
+  ``u_gate_loop``, and the DFE's paths from those registers to the error
+  registers under ``u_gate_output`` lose that delay: on run 22's route
+  database they miss by up to 0.56 ns with 0.70 ns of skew against them
+  (run record, section 3.2).
 - Release 2.0's loop capture step and its what-if were judged on placement
   estimates and on a fresh session's reading of the routing stage's SPEF,
   which left 1,628 drivers without parasitics and read the routed database

@@ -506,3 +506,23 @@ registers to the error registers under ``u_gate_output`` lose that delay.
 Run 21's what-if, which found no other path made worse by the step, read the
 route stage's SPEF in a fresh session whose figures differed from the
 stage's report by 0.8 ns, so it could not show this.
+
+A what-if in the same session put ``sg13g2_buf_2`` cells in front of
+``u_gate_output``'s clock pin, one at a time, without legalizing or routing
+them (their nets carry no parasitics):
+
+.. code-block:: text
+
+   buffers  slow setup  loop    fast hold  err[11]   error_q[11]  next worst of the DFE
+   0        -0.819      -0.046  -0.073     -0.56     -0.51        coef_acc_q[12] -0.54
+   1        -0.819      -0.046  -0.073     -0.47     -0.42        coef_acc_q[12] -0.54
+   2        -0.819      -0.046  -0.073     > -0.39   > -0.39      coef_acc_q[12] -0.54
+   3        -0.819      -0.046  -0.083     > -0.39   > -0.39      coef_acc_q[12] -0.54
+
+(with two or more buffers the error registers leave the twelve worst
+endpoints, whose last reads -0.39 ns). Each buffer gives the error paths
+about 0.09 ns, no path launched under ``u_gate_output`` enters the twelve
+worst, and the third buffer costs 0.010 ns of hold at the fast corner. The
+taps' accumulator and multiple paths keep their -0.54 to -0.45 ns: they
+cross wires of 0.06 to 0.13 pF driven by cells of size 1 or 2 inside one
+tap, which no clock step mends.
