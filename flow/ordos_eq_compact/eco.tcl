@@ -3,8 +3,10 @@
 # Post-route timing repair of the compact derivative
 # ==============================================================================
 
-# The stage is 1.x's, with one change: its setup repair does not try to
-# buffer (repair_timing -setup ... -skip_buffering).
+# The stage is 1.x's, with one change: its setup repair only sizes cells and
+# swaps pins (repair_timing -setup ... -skip_buffering -skip_buffer_removal
+# -skip_gate_cloning), the only moves that took effect in any round of 1.x's
+# stage on run 15 or of this stage on run 22.
 #
 # On the routed database the resizer builds the tree of a net that it would
 # buffer from the global routes held in the session, and that fails here:
@@ -32,16 +34,26 @@
 #   read -1.725 ns (the DFE's error registers), against -0.888 ns after 1.x's
 #   first round; the second round then stopped on EST-0104 (inconsistent
 #   parasitics state) when it set the placement as the source again.
-# Buffering is therefore left out of the setup repair. On run 22's first
+# Buffering was therefore left out of the setup repair. On run 22's first
 # round that gave exactly the moves of 1.x's stage (230 cells resized and 387
-# pins swapped either way). The buffers that a long wire
-# needs come from the last repair stage (eco_fix.tcl), which places them
+# pins swapped either way), but the second round then crashed in buffer
+# removal, which builds the same trees:
+#   Signal 11 received ... rsz::Resizer::stitchTrees ...
+#   rsz::Resizer::estimateSlewsAfterBufferRemoval ... rsz::UnbufferMove::doMove
+# No round of either run removed a buffer or cloned a gate (the repair's
+# tables read 0 in both columns), so buffer removal and gate cloning are left
+# out too, as the last repair stage leaves them out. The buffers that a long
+# wire needs come from the last repair stage (eco_fix.tcl), which places them
 # beside the driver itself. The hold repair inserts its buffers without such
 # trees and is unchanged.
 rename repair_timing compact_repair_timing
 proc repair_timing {args} {
-    if {"-setup" in $args && "-skip_buffering" ni $args} {
-        lappend args -skip_buffering
+    if {"-setup" in $args} {
+        foreach option {-skip_buffering -skip_buffer_removal -skip_gate_cloning} {
+            if {$option ni $args} {
+                lappend args $option
+            }
+        }
     }
     uplevel 1 [list compact_repair_timing {*}$args]
 }
