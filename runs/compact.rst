@@ -445,7 +445,10 @@ No.  Change                                                What it gave
                                                            (230 cells resized, 387 pin swaps, -0.457 ns on its
                                                            estimates) in less time; no buffer can then come from
                                                            the stage; stopped in round 1 to try change 3, then run
-                                                           as the stage
+                                                           as the stage: round 1 routed to the same -0.888 ns, and
+                                                           round 2's repair crashed (signal 11) in buffer removal
+                                                           (``UnbufferMove``, ``Resizer::stitchTrees``), which
+                                                           builds the same trees
 3    the last repair stage's way: route guides cleared     round 1 inserted 783 buffers, resized 224 cells and
      and changed nets estimated from the placement, and    swapped 330 pins, for -0.336 ns on its estimates; routed
      all nets routed globally after the repair             to no marker (55 antenna diodes), it read -1.725 ns at
@@ -463,10 +466,16 @@ Change 3 is how 1.x's last repair stage (``eco_fix.tcl``) works around the
 same failure, for a few pins. On the whole block its repair strung chains of
 rebuffers, the failure that ``remove_rebuffer_chains`` of the flow library
 mends at the earlier stages and that 1.x's ECO stage does not call, and its
-second round stopped on a tool error. The stage therefore runs with change 2,
-and the buffers that long wires need are left to the last repair stage,
-which places them beside their drivers. Change 3 with the chains removed
-after each repair, and the parasitics source set once, is untried.
+second round stopped on a tool error. Change 3 with the chains removed after
+each repair, and the parasitics source set once, is untried.
+
+The stage now runs change 4: the setup repair also skips buffer removal and
+gate cloning (``-skip_buffer_removal -skip_gate_cloning``), so that it keeps
+only cell sizing and pin swaps. Those are the only moves that took effect in
+any round of run 15's or run 22's stage (their repair tables read 0 removed
+buffers, 0 inserted and 0 cloned gates in every round), and the last repair
+stage skips the same moves. The buffers that long wires need are left to the
+last repair stage, which places them beside their drivers.
 
 3.2 Where run 22's routed database misses
 -----------------------------------------
