@@ -314,9 +314,11 @@ round the same step stopped the stage (``RSZ-0074``). Of three changes tried
 in the derivative's own ``flow/ordos_eq_compact/eco.tcl`` (run record,
 section 3.1), a fresh global route changed nothing, and repairing on the
 placement's trees and estimates strung rebuffer chains that routed to
--1.725 ns and stopped on ``EST-0104``. The stage now runs its setup repair
-without buffering, which gave exactly 1.x's moves in the first round, and
-leaves long wires to the last repair stage. The routed misses are of two
+-1.725 ns and stopped on ``EST-0104``. A setup repair without buffering
+gave exactly 1.x's moves in the first round and crashed in the second in
+buffer removal, which builds the same trees. The stage now keeps only cell
+sizing and pin swaps, the only moves that took effect in any round of 1.x's
+stage or of run 22's, and leaves long wires to the last repair stage. The routed misses are of two
 kinds (run record, section 3.2): drivers of the smallest size on long wires,
 and the DFE's paths from the registers under the loop's capture gate, which
 the tree stage delays, to the error registers under ``u_gate_output``
@@ -357,8 +359,9 @@ ECO 2's goals.
   would buffer from the session's global routes (221 warnings ``RSZ-0075``
   in run 15's stage, 1,001 in run 22's first round), so its rounds only
   resize and swap pins, and release 1.0's closure rested on the last repair
-  stage for its buffers. The derivative's stage turns buffering off, since
-  the same step stopped run 22's second round with ``RSZ-0074``.
+  stage for its buffers. The derivative's stage keeps only sizing and pin
+  swaps, since the same trees stopped run 22's second round with
+  ``RSZ-0074`` and, with buffering off, with a crash in buffer removal.
 - Release 2.0's loop capture step delays every register under
   ``u_gate_loop``, and the DFE's paths from those registers to the error
   registers under ``u_gate_output`` lose that delay: on run 22's route
