@@ -516,6 +516,23 @@ Run 21's what-if, which found no other path made worse by the step, read the
 route stage's SPEF in a fresh session whose figures differed from the
 stage's report by 0.8 ns, so it could not show this.
 
+The cells of the worst paths were read from the database by location
+(lower-left corners, Manhattan steps between consecutive cells of the path):
+
+- ``u_dfe.err[11]``: 40 cells of the error's logic within x = 86 to 180 um
+  and y = 113 to 144 um, in the loop's region, then steps of 147, 323 and
+  561 um to a ``sg13g2_buf_8`` at x = 531 um and the register's last gate at
+  x = 1,089 um. The error registers stand half way across the die from the
+  logic that computes them.
+- ``u_dfe.g_tap[14].u_tap.coef_acc_q[12]``: the tap's accumulator spans
+  x = 794 to 1,463 um, with steps of 193, 493 and 256 um between its gates.
+- ``u_spectral_unit.u_multiplier.ri_low_q[18]``: the product's last
+  ``sg13g2_xor2_1`` at x = 1,778 um and the buffer in front of the register
+  509 um west of it.
+
+These are wires of the placement, between groups of cells that other loads
+pull apart, and the routed repair can only size and swap on them.
+
 A what-if in the same session put ``sg13g2_buf_2`` cells in front of
 ``u_gate_output``'s clock pin, one at a time, without legalizing or routing
 them (their nets carry no parasitics):
