@@ -26,9 +26,10 @@ Slack is the worst setup slack at the slow corner (1.08 V, 125 C), with ideal
 clocks up to placement and propagated clocks from the tree on, from each
 stage's own report. Hold is the worst hold slack over the three corners, and
 DRC counts the router's markers. Area is the standard-cell and macro area
-that ``report_design_area`` gives. Row ``eco (1)`` is run 22 after the
-first round of the post-route repair stage, whose TNS is the endpoint TNS
-that the second round's repair read at its start.
+that ``report_design_area`` gives. Rows ``eco (1)`` and ``eco (2)`` are run 22
+after the first and second rounds of the post-route repair stage; the TNS of
+the first is the endpoint TNS that the second round's repair read at its
+start, and the third round stopped before it reported one.
 
 The runs are listed below.
 
@@ -58,4 +59,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 21   compact.rst            route      -1.003    -31.81    -0.285     0         0    1,932,369   -0.20 ns
 22   compact.rst            route      -0.819    -41.85    -0.215     0         0    1,933,864   -0.05 ns
 22   compact.rst            eco (1)    -0.888    -15.0     +0.025     0         0    --          +0.15 ns
+22   compact.rst            eco (2)    -1.098    --        +0.022     0         0    --          +0.15 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -469,13 +469,45 @@ mends at the earlier stages and that 1.x's ECO stage does not call, and its
 second round stopped on a tool error. Change 3 with the chains removed after
 each repair, and the parasitics source set once, is untried.
 
-The stage now runs change 4: the setup repair also skips buffer removal and
-gate cloning (``-skip_buffer_removal -skip_gate_cloning``), so that it keeps
-only cell sizing and pin swaps. Those are the only moves that took effect in
-any round of run 15's or run 22's stage (their repair tables read 0 removed
-buffers, 0 inserted and 0 cloned gates in every round), and the last repair
-stage skips the same moves. The buffers that long wires need are left to the
-last repair stage, which places them beside their drivers.
+Change 4, which the stage now holds, makes the setup repair also skip
+buffer removal and gate cloning (``-skip_buffer_removal
+-skip_gate_cloning``), so that it keeps only cell sizing and pin swaps. Those
+are the only moves that took effect in any round of run 15's or run 22's
+stage (their repair tables read 0 removed buffers, 0 inserted and 0 cloned
+gates in every round), and the last repair stage skips the same moves. Run
+with it from the stage's start (``make compact``, 07:10 to 08:55, 8 threads),
+the stage gave:
+
+=================  ==================  =============  =============
+Corner and check   Before (5_2_route)  After round 1  After round 2
+=================  ==================  =============  =============
+Setup, slow        -0.819 ns           -0.888 ns      -1.098 ns
+Decision loop      -0.046 ns           +0.146 ns      +0.147 ns
+Hold, slow         -0.215 ns           +0.047 ns      +0.057 ns
+Hold, fast         -0.073 ns           +0.025 ns      +0.022 ns
+Hold, typical      -0.115 ns           +0.030 ns      +0.039 ns
+=================  ==================  =============  =============
+
+Round 1 made the same moves as in the three earlier starts (230 cells
+resized, 387 pin swaps, 203 hold cells) and routed to the same figures.
+Round 2 repaired without a crash (94 cells resized, 370 pin swaps, 11 hold
+cells, -0.501 ns on its estimates), and its routing left setup 0.21 ns worse
+than round 1's. Round 3 then stopped in its fanout, slew and load repair
+(``repair_design``), which builds the same trees:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer40941/X' and net 'net40907' at grid (183600, 126000): found route to 1 pins, expected 5
+
+So 1.x's post-route ECO stage, which repairs three times in one session on
+the routed database, does not serve the derivative with this tool: its
+second and third rounds stop on the resizer's trees, and sizing with pin
+swaps alone, against whole reroutes, moves the worst path by more than it
+mends (-0.819, -0.888, -1.098 ns). The misses of section 3.2 need buffers on
+long wires, which the stages before routing can place. That, and whether the
+derivative keeps a post-route ECO stage at all, is the next attempt's
+question; the stage failed on run 22 and its target is left for the next
+``make`` to remove.
 
 3.2 Where run 22's routed database misses
 -----------------------------------------
