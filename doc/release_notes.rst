@@ -316,9 +316,13 @@ section 3.1), a fresh global route changed nothing, and repairing on the
 placement's trees and estimates strung rebuffer chains that routed to
 -1.725 ns and stopped on ``EST-0104``. A setup repair without buffering
 gave exactly 1.x's moves in the first round and crashed in the second in
-buffer removal, which builds the same trees. The stage now keeps only cell
-sizing and pin swaps, the only moves that took effect in any round of 1.x's
-stage or of run 22's, and leaves long wires to the last repair stage. The routed misses are of two
+buffer removal, which builds the same trees. With only cell sizing and pin
+swaps, the only moves that took effect in any round of 1.x's stage or of run
+22's, the stage met the loop (+0.147 ns) and hold (+0.022 ns at the fast
+corner) but left setup at -0.888 and then -1.098 ns after its two rounds'
+reroutes, and its third round stopped on the same trees in its fanout and
+slew repair. 1.x's post-route ECO stage therefore does not serve the
+derivative. The routed misses are of two
 kinds (run record, section 3.2): drivers of the smallest size on long wires,
 and the DFE's paths from the registers under the loop's capture gate, which
 the tree stage delays, to the error registers under ``u_gate_output``
@@ -359,9 +363,9 @@ ECO 2's goals.
   would buffer from the session's global routes (221 warnings ``RSZ-0075``
   in run 15's stage, 1,001 in run 22's first round), so its rounds only
   resize and swap pins, and release 1.0's closure rested on the last repair
-  stage for its buffers. The derivative's stage keeps only sizing and pin
-  swaps, since the same trees stopped run 22's second round with
-  ``RSZ-0074`` and, with buffering off, with a crash in buffer removal.
+  stage for its buffers. On run 22 the same trees stopped the stage's
+  later rounds (``RSZ-0074``, and a crash in buffer removal with buffering
+  off) whatever moves it kept.
 - Release 2.0's loop capture step delays every register under
   ``u_gate_loop``, and the DFE's paths from those registers to the error
   registers under ``u_gate_output`` lose that delay: on run 22's route

@@ -20,10 +20,11 @@ and 18), and one `make signoff` from an empty build folder has rebuilt and
 passed all three. Release 2.0, `ordos_eq_compact`, is in progress: its slot,
 floorplan, pins and tree meet their plan, and run 22 routed without a router
 marker at 69% local density with the tree and gates at 14.57 mW (estimate).
-1.x's post-route repair stage cannot buffer on the routed database, and on
-run 22 its rounds stopped on the resizer's trees (RSZ-0074, then a crash);
-the derivative's stage keeps only the moves that took effect (sizing and pin
-swaps), and its timing is not yet closed (`runs/compact.rst`, section 3).
+1.x's post-route repair stage does not serve it: on the routed database the
+resizer cannot build the trees of the nets that it would buffer, its later
+rounds stopped on that (RSZ-0074, a crash), and with sizing and pin swaps
+alone setup went from -0.819 to -1.098 ns over two rounds while the loop and
+hold were met. Its timing is not closed (`runs/compact.rst`, section 3).
 Each release's details are in `doc/release_notes.rst`.
 
 ## Targets and results
@@ -36,9 +37,9 @@ the same targets are in the release notes (section 1.3).
 
 | Target | Specification | Release 1.2 | Release 2.0 |
 | --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | -0.888 ns after the first round of the post-route repair; -0.819 ns routed before it (run 22, stage reports) |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | +0.025 ns fast, +0.047 ns slow, +0.030 ns typical after the first round of the post-route repair (run 22) |
-| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.146 ns slow after the first round of the post-route repair; -0.046 ns routed before it (run 22) |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | -1.098 ns after two rounds of the post-route repair; -0.819 ns routed before it (run 22, stage reports) |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | +0.022 ns fast, +0.057 ns slow, +0.039 ns typical after two rounds of the post-route repair (run 22) |
+| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.147 ns slow after two rounds of the post-route repair; -0.046 ns routed before it (run 22) |
 | Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | not yet built |
 | Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | not yet built |
 | Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | not yet built |
@@ -67,7 +68,7 @@ worst corner for hold and the typical corner for power.
 | 1.0 | 8a1ca64 | 15 | `SIGNOFF PASS ordos_eq: 30 passed` | 2,509.92 x 1,254.96 um | +0.025 ns | +0.043 ns | +0.208 ns | 113.31 mW |
 | 1.1 | e16bf4a | 16 | `SIGNOFF PASS ordos_eq_eco1: 31 passed` | 2,509.92 x 1,254.96 um | +0.052 ns | +0.042 ns | +0.207 ns | 113.37 mW |
 | 1.2 | c2f8dd3 | 18 | `SIGNOFF PASS ordos_eq_eco2: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.0405 ns | +0.255 ns | 101.06 mW |
-| 2.0 | in progress | 22 (routed; post-route repair after round 1) | not signed off | 2,351.52 x 1,175.58 um | -0.888 ns | +0.025 ns | +0.146 ns | not measured |
+| 2.0 | in progress | 22 (routed; post-route repair stopped in round 3) | not signed off | 2,351.52 x 1,175.58 um | -1.098 ns | +0.022 ns | +0.147 ns | not measured |
 
 ## Use
 
@@ -153,12 +154,13 @@ link to a cache folder.
 
 Release 2.0 is in progress (specification, section 19; `runs/compact.rst`).
 Run 22 is routed (-0.819 ns, decision loop -0.046 ns). 1.x's post-route
-repair stage stopped on run 22 in its second round, first on RSZ-0074 and,
-with buffering off, on a crash in buffer removal; the derivative's stage now
-sizes cells and swaps pins only. The routed misses are long wires behind
-drivers of the smallest size, which the last repair stage buffers, and the
-DFE's paths from the loop's capture gate to its error registers, which the
-tree stage's loop capture step delays against them (a what-if gave about
-0.09 ns per buffer in front of `u_gate_output`). The views and sign-off of
-release 2.0 are open. No item of the 1.x releases is pending, and the full
-list of known weaknesses is in `doc/release_notes.rst`, section 5.
+repair stage stopped on run 22 in its second or third round on the
+resizer's trees whatever moves it kept, and its sizing alone made setup
+worse; the derivative needs another way to close. The routed misses are long
+wires behind drivers of the smallest size, which the stages before routing
+can buffer, and the DFE's paths from the loop's capture gate to its error
+registers, which the tree stage's loop capture step delays against them (a
+what-if gave about 0.09 ns per buffer in front of `u_gate_output`). The
+views and sign-off of release 2.0 are open. No item of the 1.x releases is
+pending, and the full list of known weaknesses is in
+`doc/release_notes.rst`, section 5.
