@@ -6,7 +6,9 @@
 # The stage is 1.x's, with one change: its setup repair only sizes cells and
 # swaps pins (repair_timing -setup ... -skip_buffering -skip_buffer_removal
 # -skip_gate_cloning), the only moves that took effect in any round of 1.x's
-# stage on run 15 or of this stage on run 22.
+# stage on run 15 or of this stage on run 22. Even so, run 22's third round
+# stopped on the same trees in repair_design (RSZ-0074), after the second had
+# left setup at -1.098 ns (runs/compact.rst, section 3.1).
 #
 # On the routed database the resizer builds the tree of a net that it would
 # buffer from the global routes held in the session, and that fails here:
