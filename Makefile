@@ -576,10 +576,13 @@ compact-checks:
 		CHECKS_BUILD=build/checks-$(COMPACT) CHECKS_DB=$(COMPACT_BUILD)/6_final.odb SCAN_DB=$(COMPACT_BUILD)/6_final.odb \
 		LOOP_MIN=0.20 SCAN_CHAINS=$(COMPACT_BUILD)/reports/scan_chains.txt LOOP_SPEF_DIR=$(COMPACT_OUT)/parasitics \
 		CHECKS_GDS=$(COMPACT_BUILD)/6_final.gds VIEWS_DIR=$(COMPACT_BUILD)/views VIEWS_DIE="2351.52 1175.58" \
-		STEP_DB=$(COMPACT_BUILD)/6_final.odb STEP_SPEF_DIR=$(COMPACT_OUT)/parasitics COMPACT_CHECK_DB=$(COMPACT_BUILD)/6_final.odb \
+		STEP_DB=$(COMPACT_BUILD)/6_final.odb STEP_SPEF_DIR=$(COMPACT_OUT)/parasitics \
 		SLEW_DB=$(COMPACT_BUILD)/6_final.odb SLEW_SPEF_DIR=$(COMPACT_OUT)/parasitics
 
-# The derivative's floorplan check reads its own settings.
+# The derivative's floorplan check reads its own settings. It is a check of
+# the global placement, where it traces the scan chains and clock gates
+# without the buffers and delay cells of the later stages, so its own-check
+# run reads 3_1_global too.
 COMPACT_CHECK_DB ?= $(COMPACT_BUILD)/3_1_global.odb
 
 check-compact-floorplan compact-floorplan:

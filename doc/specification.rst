@@ -1059,18 +1059,33 @@ its own folder that wraps the 1.x stage:
 Stage                Change
 ===================  =========================================================
 Global route         setup repair with buffering on the global routes, with
-                     0.05 ns of margin, after 1.x's slew and load repair, and
-                     chains of rebuffers taken out after it
+                     0.05 ns of margin, after 1.x's slew and load repair
+                     (taking chains of rebuffers out after it, as the
+                     earlier stages do, crashed in the global router and is
+                     left out)
 Post-route ECO       one round of 1.x's stage (repair, whole reroute), with
                      the setup repair sizing and swapping pins only
-Last repair          1.x's rounds (only changed nets routed again); the setup
+Last repair          1.x's rounds (only changed nets routed again), each in an
+                     openroad session of its own, run until setup 0.030 ns,
+                     hold 0.045 ns and the loop's bound are met (up to five);
+                     hold repaired to 0.06 ns in every round; the setup
                      repair does not buffer; each net on a path within its
                      margin whose driver of size 1 or 2 reaches a slew over
-                     0.25 ns across more than 150 um gets a buffer beside the
-                     driver; a failing capture register whose launched paths
-                     and taken hold paths keep 0.15 ns over their margins
-                     gets up to three sg13g2_buf_2 in front of its clock pin
-                     (useful skew)
+                     0.25 ns across more than 150 um, and each net whose
+                     driver reads over 1.5 ns, gets a buffer beside the
+                     driver; a failing capture register that is not a port
+                     register, whose launched paths and taken hold paths
+                     keep 0.12 ns over their margins, gets up to three
+                     sg13g2_buf_2 in front of its clock pin (useful skew).
+                     From run 24 the first round also moves the port
+                     registers to the clock's mean arrival before its
+                     repair: a scan chain whose first flop lies over 0.30 ns
+                     from the mean at the slow corner takes a flop near the
+                     mean among its next 40 as its first, port registers
+                     still over 0.30 ns late get a branch of their own from
+                     an earlier net of their tree, and clock buffers whose
+                     net reads a pin over 0.145 ns at the slow corner are
+                     sized up one step
 Both post-route      while the setup repair runs, the decision copies' clock
                      pins carry 0.20 ns more setup uncertainty, so the loop
                      is repaired to its own check's bound
