@@ -295,7 +295,9 @@ each (power recovery record, section 5).
 Release 2.0, ``ordos_eq_compact``, is release 1.1's logic taken through the
 whole flow in a slot of 2,351.52 x 1,175.58 um, with power at most 102.0 mW.
 Its plan is section 19 of the Ordos-EQ Specification, and its runs are
-recorded in ``runs/compact.rst``. It is in progress and not signed off.
+recorded in ``runs/compact.rst``. Its layout is that of run 24, signed off
+with ``SIGNOFF PASS ordos_eq_compact: 29 passed``; section 4.1 gives its
+figures and section 12 of the integration notes what changes for the top.
 
 Run 19 placed the derivative at 69% local density and built a first tree
 that met clock-pin slew at every corner but drew 21.8 mW against the tree's
@@ -350,6 +352,49 @@ failing (run record, section 4.1). The own checks on it failed clock-pin
 slew at the slow corner (168.0 ps) and the derivative's floorplan check on
 the final database.
 
+Run 24 changes only the derivative's last repair stage, where run 23's
+sign-off showed the causes (run record, section 4.2): each round runs in an
+openroad session of its own and rounds go on until the stage's goals are
+met; hold is repaired to 0.06 ns in every round; the first round makes a
+flop near the clock's mean arrival the head of scan chains 1 and 2, whose
+first flops were port registers 1.32 and 0.46 ns late, and gives the 18
+output registers under ``u_gate_output`` (up to 0.70 ns late) a clock
+branch of their own from an earlier net of their gate's tree; clock buffers
+with a pin over 0.145 ns at the slow corner are sized up before each
+round's repair; nets whose driver reads over 1.5 ns of slew get a buffer
+beside it; and port registers take no useful skew. Its three rounds gave
+-0.033, +0.038 and +0.051 ns of setup, and hold +0.051, +0.035 and
++0.061 ns at the fast corner, with the loop at +0.34 ns (stage reports).
+The flow's sessions had also read the port paths against another reference
+register than sign-off's (0.40 ns later at the slow corner), which is why
+run 23's flow read ``scan_in[1]``'s hold as met.
+
+4.1 Sign-off
+------------
+
+``make compact-signoff SIGNOFF_FLAGS=--record`` on run 24 gave ``SIGNOFF
+PASS ordos_eq_compact: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`` and every own check passed (run record, section 5.1).
+The figures are listed below against release 1.2, from sign-off unless
+another source is named.
+
+=================================  ======================  =======================================================
+Figure                             Release 1.2 (run 18)    Release 2.0 (run 24)
+=================================  ======================  =======================================================
+Die                                2,509.92 x 1,254.96 um  2,351.52 x 1,175.58 um (87.8% of the area)
+Setup, slow                        +0.065 ns               +0.0512 ns (goal 0.025)
+Hold, worst                        +0.0405 ns              +0.0608 ns, fast corner (goal 0.04)
+Decision loop, slow                +0.255 ns               +0.340 ns (own check, bound 0.20 ns)
+Port-register skew, ``clk``        0.311 ns                0.298 ns slow
+Clock-pin slew                     103.04 ps typical       94.66 ps typical; 147.6 ps slow, 62.5 ps fast (own
+                                                           check, 150 ps at every corner and mode)
+Power, typical, workload           101.06 mW               98.99 mW (goal 102.0 mW)
+IR drop                            0.47% VDD               0.51% VDD, 0.43% VSS
+DRC, LVS                           pass                    pass (DRC 41 minutes, no marker)
+Cells (sign-off's logic count)     95,341                  95,157
+Cycles per block                   1,664                   1,664
+=================================  ======================  =======================================================
+
 5. Known weaknesses
 ===================
 
@@ -395,31 +440,53 @@ ECO 2's goals.
   ``u_gate_output`` as many buffers; paths launched under ``u_gate_output``
   to other gates' registers lose that delay in turn, which was read only as
   far as the worst endpoints of runs 22 and 23.
-- Release 2.0's last repair stage fails in its second round: with the
-  previous round's extraction read back and the changed nets set to
-  placement estimates again, its first insertion stopped on ``EST-0104``
-  (run 23). In a fresh session on the same database the round ran. 1.x's
-  rounds also stop once no slack is negative, short of the derivative's
-  goals (setup 0.025 ns, hold 0.04 ns), and repair hold only where it is
-  negative, so run 23's first round left hold at +0.003 ns.
-- Release 2.0's first scan chain begins at ``u_dfe.round_index_q[0]``,
-  under ``u_gate_round`` deep in the tree, which run 23's sign-off read
-  1.32 ns after the port registers' mean (port-register skew, and hold from
-  ``scan_in[1]``). The flow's report of that path, referenced to another
-  register's arrival, read it met.
+- Release 2.0's last repair stage stopped in its second round on
+  ``EST-0104`` when that round ran in the first round's session (run 23).
+  From run 24 each round runs in an openroad session of its own, and the
+  three rounds of run 24 ran. The cause is read from the estimator's
+  message (a repair command started on a netlist edited since the
+  estimator's last update), not traced in its source. The stage's goals
+  (setup 0.030 ns, hold 0.045 ns) are 5 ps over the configuration's, an
+  allowance for the distance between the stage's extraction and sign-off's
+  that was not measured; run 24 read +0.051 and +0.061 ns in both.
+- The scan stage (1.x's, which orders chains by location) made
+  ``u_dfe.round_index_q[0]``, deep in ``u_gate_round``'s tree, the first flop
+  of chain 1, and run 23's sign-off read it 1.32 ns after the clock's mean
+  (port-register skew, and hold from ``scan_in[1]``). From run 24 the last
+  repair moves such heads (chains 1 and 2), so the scan stage's report
+  ``reports/scan_chains.txt`` still names the old first flops of those two
+  chains; the moves are listed in ``reports/5_4_fix_port_registers.txt``,
+  and the scan shift check, which flushes the final netlist, counts the
+  chains' lengths only.
+- The flow's sessions load three corners, and the constraints' port budgets
+  then count from the register nearest the mean at all three; sign-off
+  loads one corner a session and takes the register nearest that corner's
+  mean. On run 23 the two stood 0.40 ns apart at the slow corner
+  (``u_dfe.g_tap[15].u_tap.coef_acc_q[13]`` against
+  ``u_sequencer.product_pipe_bin[0][3]``), so the flow reads the hold of
+  input ports up to that much better than sign-off does, and of output
+  ports worse; the flow's setup and hold repair of port paths is not
+  corrected for it. Run 24's port paths passed at sign-off.
 - Release 2.0's tree stage guards clock-pin slew at 0.14 ns on placement
   estimates, and run 23's routed tree read 168.0 ps at the slow corner
-  (117 of 9,175 pins over 150 ps).
-- The derivative's floorplan check traces each stream port to its register
-  directly, which holds on the global placement's database only; on the
-  final database it finds port buffers, input diodes and hold cells and
-  fails ("has no register").
+  (117 of 9,175 pins over 150 ps). From run 24 the last repair sizes up the
+  driver of each clock net with a pin over 0.145 ns at the slow corner
+  before each round (77 and 9 buffers), and the routed tree reads 147.6 ps
+  at the slow corner, 2.4 ps under the limit; the clock gates'
+  ``sg13g2_slgcp_1`` outputs, which drive their subtrees' first buffers up
+  to 285.4 ps, have no larger size and are reported, not held.
+- The derivative's floorplan check traces each stream port to its register,
+  and each scan chain and clock gate, without the buffers, diodes and hold
+  cells of the later stages, so it holds on the global placement's
+  database only; on run 23's final database it failed ("has no register").
+  From run 24 its own-check run reads the global placement, as CI does.
 - Release 2.0's global-route stage leaves the rebuffer chains of its setup
   repair in (303 chained rebuffers in run 23), since taking them out crashed
   in the global router; their routed delay was not read on its own.
 - Release 2.0's useful-skew step puts up to three ``sg13g2_buf_2`` in front
   of failing capture registers' clock pins (62 buffers on 63 registers in
-  run 23's first round). Their hold guard counts the worst hold over every
+  run 23's first round; 51 on 47, then 1 and 2, in run 24's rounds).
+  Their hold guard counts the worst hold over every
   input pin and corner on placement estimates of the new nets, and the
   stage's hold repair is left to mend the rest; the extracted result of
   that round read hold at +0.003 ns slow and +0.006 ns fast.
@@ -429,6 +496,19 @@ ECO 2's goals.
   about 0.8 ns better than the stage's own report (-0.204 against
   -1.003 ns on run 21). Only the step from one buffer to the next (0.088 ns
   of loop slack each) was used from it.
+- Release 2.0's last repair builds the output registers' clock branch
+  itself (one ``sg13g2_buf_8`` midway from
+  ``clknet_1_0_0_u_dfe.output_clk`` and three ``sg13g2_buf_4`` leaves on run
+  24), not with the tree builder, and removes the tree buffers that it
+  leaves without a load. The branch's arrival is as sign-off measured it
+  (the port registers' worst skew, 0.298 ns, is another register's); it
+  was not balanced against the rest of the gate's tree.
+- In the first round of release 2.0's last repair, the nets that the port
+  register moves edit keep their extraction, or have none, until the
+  round's own extraction, since the estimator's call for one net
+  (``est::estimate_parasitic_net``) crashed (signal 11) in a trial session;
+  that round's repair read them so, and the later rounds read them
+  extracted.
 - Run 21's tree database was built in a scratch folder and copied into the
   build folder with its stage stamp (runs/compact.rst, section 2); run 22's
   tree stage ran in the build folder itself.
@@ -436,7 +516,10 @@ ECO 2's goals.
   the decision loop check's walk from the decision copies to the loop's
   registers (``scripts/decision_loop_slack.tcl``), which ``duplicates``
   shows. Sharing it would add a file to the tree stage's inputs and rerun
-  every stage after it, so it waits for the next change of that stage.
+  every stage after it, so it waits for the next change of that stage. Its
+  last repair stage (``eco_fix.tcl``, ``clock_path_up``) walks a register's
+  clock path up the tree in the shape of the tree stage's ``clock_path``,
+  which ``duplicates`` shows too, for the same reason.
 - Two mutants of the frozen RTL's draw survive the top-level bench, and
   neither can change an output. One holds the read enable of the coefficient
   memory at 1, so that a write also drives the written word onto the macro's

@@ -32,7 +32,13 @@ the first is the endpoint TNS that the second round's repair read at its
 start, and the third round stopped before it reported one. Rows ``eco (1)``
 and ``fix (1)`` of run 23 are after the ECO stage's one round and after the
 first round of the derivative's last repair stage, whose second round
-stopped on a tool error; their TNS was not reported.
+stopped on a tool error; their TNS was not reported. Run 24 is run 23's
+build folder through ``make compact`` (only the last repair stage and the
+stages after it ran again) and ``make compact-signoff
+SIGNOFF_FLAGS=--record``, and is release 2.0; its rows ``fix (1)`` and
+``fix (2)`` are after the last repair's first two rounds, and its sign-off
+row after the third round and the final stage, with sign-off's setup and
+hold.
 
 The runs are listed below.
 
@@ -67,4 +73,7 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 23   compact.rst            route      -0.871    -19.93    -0.250     0         0    1,943,190   +0.10 ns
 23   compact.rst            eco (1)    -1.059    --        +0.006     0         0    --          +0.30 ns
 23   compact.rst            fix (1)    -0.022    --        +0.003     0         0    --          +0.30 ns
+24   compact.rst            fix (1)    -0.033    --        +0.051     0         0    --          +0.34 ns
+24   compact.rst            fix (2)    +0.038    --        +0.035     0         0    --          +0.34 ns
+24   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -18,19 +18,19 @@ ordos_eq,wire_length_um,4.78948e+06
 ordos_eq_compact,bench_cycles_per_block,1664
 ordos_eq_compact,bench_steady_from_ns,44972.5
 ordos_eq_compact,bench_steady_to_ns,508784
-ordos_eq_compact,cell_area_um2,1.58121e+06
+ordos_eq_compact,cell_area_um2,1.58565e+06
 ordos_eq_compact,core_area_um2,2.6932e+06
 ordos_eq_compact,die_area_um2,2.7644e+06
 ordos_eq_compact,excepted_endpoints,6304
 ordos_eq_compact,exceptions,16
-ordos_eq_compact,hold_slack_ns,-0.182176
+ordos_eq_compact,hold_slack_ns,0.060808
 ordos_eq_compact,max_delays_ns,7.147
 ordos_eq_compact,period_ns,7.147
-ordos_eq_compact,power_mw,98.8145
-ordos_eq_compact,setup_slack_ns,-0.021178
+ordos_eq_compact,power_mw,98.9901
+ordos_eq_compact,setup_slack_ns,0.051227
 ordos_eq_compact,synth_cells,99252
 ordos_eq_compact,timed_endpoints,43272
-ordos_eq_compact,wire_length_um,4.79364e+06
+ordos_eq_compact,wire_length_um,4.79521e+06
 ordos_eq_eco1,bench_cycles_per_block,1664
 ordos_eq_eco1,bench_steady_from_ns,44972.5
 ordos_eq_eco1,bench_steady_to_ns,508784

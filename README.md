@@ -11,54 +11,47 @@ and on segment syncs, and runs decision-directed between them. Six SRAMs hold
 the input window, the input spectrum, the coefficients, the engine's two
 longest delays and the reorder and error buffer.
 
-![Routed ordos_eq, release 1.2 (run 18): cells coloured by unit, SRAMs in dark grey, the decision loop's registers boxed](runs/units_18.png)
+![Routed ordos_eq_compact, release 2.0 (run 24): cells coloured by unit, SRAMs in dark grey, the decision loop's registers boxed](runs/compact_24_units.png)
 
 ## Status
 
 Releases 1.0, 1.1 and 1.2 are signed off with `SIGNOFF PASS` (runs 15, 16
 and 18), and one `make signoff` from an empty build folder has rebuilt and
-passed all three. Release 2.0, `ordos_eq_compact`, is in progress: its slot,
-floorplan, pins and tree meet their plan. Run 23 repairs setup on the global
-routes, runs one round of 1.x's post-route ECO stage and then the
-derivative's own last repair (long wires buffered beside their drivers,
-useful skew on capture registers with launch slack to spare, the loop held
-to its own bound). Its last repair's first round took setup from -1.059 to
--0.022 ns with the loop at +0.299 ns and hold at +0.003 ns (stage reports);
-its second round stopped on a tool error (EST-0104). Sign-off of that
-round's layout gave `SIGNOFF FAIL` with power at 98.81 mW (goal 102.0 mW),
-DRC, LVS and IR passing, and setup (-0.021 ns), hold (-0.182 ns, one scan
-input path), port-register skew, two slew pins and the setup and hold goals
-failing, so 2.0 is not closed (`runs/compact.rst`, section 4).
-Each release's details are in `doc/release_notes.rst`.
+passed all three. Release 2.0, `ordos_eq_compact`, is release 1.1's logic
+taken through the whole flow again in the next chip's smaller slot
+(2,351.52 x 1,175.58 um); its layout, run 24, is signed off with
+`SIGNOFF PASS ordos_eq_compact: 29 passed` and passes every own check.
+Each release's details are in `doc/release_notes.rst`, and what changes
+for the top level in `doc/integration.rst`, section 12.
 
 ## Targets and results
 
 The targets of the hand-off sheet are listed below with the figures of
-release 1.2 and of release 2.0. Timing is at the slow corner (1.08 V, 125 C)
+release 1.2 (run 18) and of release 2.0 (run 24). Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and 0.21 ns setup uncertainty unless stated, and a figure is
 from sign-off unless another source is named. Release 1.0's figures against
 the same targets are in the release notes (section 1.3).
 
 | Target | Specification | Release 1.2 | Release 2.0 |
 | --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | -0.021 ns, one endpoint (`ii_low_q[25]` of the spectral multiplier), run 23 (sign-off of the last repair's first round; stage reports read -0.022 ns) |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | -0.182 ns slow, -0.075 ns fast, one endpoint: `scan_in[1]` to the first flop of scan chain 1 (`u_dfe.round_index_q[0]`), run 23 |
-| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.299 ns slow, +2.933 ns typical, +4.390 ns fast (own check, run 23) |
-| Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | not read from run 23's record |
-| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | 1,664 (`bench_cycles_per_block`, run 23) |
-| Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | 1.1's patched RTL; equivalence, bench, coverage and mutants pass (run 23) |
-| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan check, run 21); views check passes on run 23 |
-| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | unchanged (`frozen`), view checks pass, run 18 | south pins at 3.84 um from x = 48 um, clear of every macro and halo (floorplan check, run 21); 86 pins in order (views check, run 23) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no shape on TopMetal2 (own check, run 18) | no shape on TopMetal2 (own check, run 23) |
-| Scan | full scan, clock gating throughout | all eight chains shift their length (`scan_shift`, run 18) | all eight chains shift their length (`scan_shift`, run 23) |
-| Electrical | kit's slew, load and fanout limits | met at every corner, run 18 | 2 pins over the slew limit at the slow corner (2.533 ns against 2.507 ns, a DFE tap's `update_q[19]`), run 23 |
-| Clock slew | 150 ps at every clock pin | 103.04 ps worst, typical corner, run 18 | 168.0 ps worst at the slow corner, 117 of 9,175 pins over (own check); 105.4 ps typical, 67.3 ps fast; run 23 |
-| Static IR drop | at most 3% per rail | 0.47% VDD, run 18 | 0.51% VDD, 0.43% VSS, run 23 |
-| DRC and LVS | clean, no waiver | DRC (52 min, no marker) and LVS pass, run 18 | DRC (58 min, no marker) and LVS pass, run 23 |
-| Size | at most 190,000 cells | 95,341 cells (`frozen`, run 18), 24 feedback taps | 95,157 cells, 24 feedback taps (`size`, run 23) |
-| Coverage | 90% of lines and branches | not in run 18's record; 99.4% of lines, 98.5% of branches on the frozen RTL (run 15) | passes (`coverage`, run 23) |
-| Mutants | 26 of 30, 14 of 20 in control | not in run 18's record; 28 of 30, 20 of 20 in control on the frozen RTL (run 15) | passes (`mutants`, run 23; the same two survivors as 1.x) |
-| Power | no budget; releases 1.2 and 2.0 at most 102.0 mW on the workload, typical corner | **101.06 mW**, run 18 | **98.81 mW**, run 23 (goal 102.0 mW met) |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | **+0.051 ns** (0.051227), met in both modes at every corner (goal 0.025 ns), run 24; typical +1.827 ns, fast +2.339 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | **+0.061 ns** worst (fast corner, shift mode; goal 0.04 ns), met in both modes at every corner, run 24 |
+| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.340 ns slow, +2.972 ns typical, +4.415 ns fast (own check, bound 0.20 ns, run 24) |
+| Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | met in both modes at every corner (sign-off's slack check, run 24); its own figure is not in the record |
+| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | 1,664 (`bench_cycles_per_block`, run 24) |
+| Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | 1.1's patched RTL; equivalence, bench, coverage and mutants pass (run 24) |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan check, run 21); views check passes on run 24 |
+| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | unchanged (`frozen`), view checks pass, run 18 | south pins at 3.84 um from x = 48 um, clear of every macro and halo (floorplan check); 86 pins in order (views check, run 24) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no shape on TopMetal2 (own check, run 18) | no shape on TopMetal2 (own check, run 24) |
+| Scan | full scan, clock gating throughout | all eight chains shift their length (`scan_shift`, run 18) | all eight chains shift their length (`scan_shift`, run 24) |
+| Electrical | kit's slew, load and fanout limits | met at every corner, run 18 | met at every corner, run 24 |
+| Clock slew | 150 ps at every clock pin | 103.04 ps worst, typical corner, run 18 | 94.66 ps worst at the typical corner (sign-off); 147.6 ps slow, 62.5 ps fast (own check, every corner and mode), run 24 |
+| Static IR drop | at most 3% per rail | 0.47% VDD, run 18 | 0.51% VDD, 0.43% VSS, run 24 |
+| DRC and LVS | clean, no waiver | DRC (52 min, no marker) and LVS pass, run 18 | DRC (41 min, no marker) and LVS pass, run 24 |
+| Size | at most 190,000 cells | 95,341 cells (`frozen`, run 18), 24 feedback taps | 95,157 cells, 24 feedback taps (`size`, run 24) |
+| Coverage | 90% of lines and branches | not in run 18's record; 99.4% of lines, 98.5% of branches on the frozen RTL (run 15) | 99.4% of lines, 98.5% of branches (`coverage`, run 24) |
+| Mutants | 26 of 30, 14 of 20 in control | not in run 18's record; 28 of 30, 20 of 20 in control on the frozen RTL (run 15) | 28 of 30, 100% in control (`mutants`, run 24; the same two survivors as 1.x) |
+| Power | no budget; releases 1.2 and 2.0 at most 102.0 mW on the workload, typical corner | **101.06 mW**, run 18 | **98.99 mW**, run 24 (goal 102.0 mW met) |
 
 ## Releases
 
@@ -72,7 +65,7 @@ worst corner for hold and the typical corner for power.
 | 1.0 | 8a1ca64 | 15 | `SIGNOFF PASS ordos_eq: 30 passed` | 2,509.92 x 1,254.96 um | +0.025 ns | +0.043 ns | +0.208 ns | 113.31 mW |
 | 1.1 | e16bf4a | 16 | `SIGNOFF PASS ordos_eq_eco1: 31 passed` | 2,509.92 x 1,254.96 um | +0.052 ns | +0.042 ns | +0.207 ns | 113.37 mW |
 | 1.2 | c2f8dd3 | 18 | `SIGNOFF PASS ordos_eq_eco2: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.0405 ns | +0.255 ns | 101.06 mW |
-| 2.0 | in progress | 23 (last repair stopped in round 2; round 1 measured) | `SIGNOFF FAIL ordos_eq_compact: 25 passed` (slack, clocks, electrical, goals) | 2,351.52 x 1,175.58 um | -0.021 ns | -0.182 ns | +0.299 ns | 98.81 mW |
+| 2.0 | release run next | 24 | `SIGNOFF PASS ordos_eq_compact: 29 passed` (recording run) | 2,351.52 x 1,175.58 um | +0.051 ns | +0.061 ns | +0.340 ns | 98.99 mW |
 
 ## Use
 
@@ -102,7 +95,7 @@ for their run time (several hours); `make signoff` runs them.
 | `make compact-views` | the hand-off views of release 2.0 under `build/compact/views/` |
 | `make compact-signoff` | `make compact-views`, then `make compact-judge` |
 | `make compact-judge` | `signoff run signoff/ordos_eq_compact.toml` and the own checks (`make compact-checks`) on the built layout |
-| `make compact-checks` | the own checks of ECO 1 with the step paths and a decision-loop bound of 0.20 ns on `build/compact/6_final.odb`, and the derivative's floorplan check |
+| `make compact-checks` | the own checks of ECO 1 with the step paths, a decision-loop bound of 0.20 ns and the clock-pin slew at every corner and mode on `build/compact/6_final.odb`, and the derivative's floorplan check on its global placement |
 | `make power-split` | release 1.1's power by kind, unit and component from a sign-off power table (`POWER_DB`, `POWER_RECORD` for another run) |
 | `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
 | `bash tests/bench/run.sh` | the testbench's eleven runs in Verilator |
@@ -156,24 +149,9 @@ link to a cache folder.
 
 ## Open
 
-Release 2.0 is in progress (specification, section 19; `runs/compact.rst`).
-Run 23's last repair stage stopped in its second round on `EST-0104`
-(inconsistent parasitics state) after its first round left setup at
--0.022 ns and hold at +0.003 ns, short of the goals of 0.025 and 0.04 ns;
-1.x's rounds also stop at zero slack, not at the derivative's goals. Sign-off
-of run 23 also failed port-register skew: the first flop of scan chain 1,
-`u_dfe.round_index_q[0]`, is clocked 1.32 ns after the port registers'
-mean at the slow corner, which also gives the hold miss from `scan_in[1]`.
-The own checks failed clock-pin slew at the slow corner (168.0 ps routed
-against 139.9 ps on the tree's estimates) and the derivative's floorplan
-check, which finds no stream register behind the final database's port
-buffers. A what-if of the last repair with hold repaired to its margin in
-every round, run in a fresh session on the round-1 database, gave +0.051 ns
-of setup and +0.038 ns of hold after two rounds (stage reports of a scratch
-copy; not signed off). The next
-steps are that repair in the flow, port registers kept out of the useful
-skew and chain 1's first flop moved onto the port registers' clock, and the
-routed clock-pin slew, then the sign-off and release run of 2.0.
-No item of the 1.x releases is
-pending, and the full list of known weaknesses is in
-`doc/release_notes.rst`, section 5.
+No item of any release is pending. The known weaknesses are listed in
+`doc/release_notes.rst`, section 5; for release 2.0 the closest margins are
+the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
+(+0.051 ns) and hold (+0.061 ns), and its last repair stage moves chain heads
+and builds one clock branch by hand, which the scan stage's chain report
+does not show.
