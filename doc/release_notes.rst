@@ -375,8 +375,19 @@ run 23's flow read ``scan_in[1]``'s hold as met.
 ``make compact-signoff SIGNOFF_FLAGS=--record`` on run 24 gave ``SIGNOFF
 PASS ordos_eq_compact: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record`` and every own check passed (run record, section 5.1).
-The figures are listed below against release 1.2, from sign-off unless
-another source is named.
+On the committed record (3df4aab), ``signoff run
+signoff/ordos_eq_compact.toml --release`` on run 24's build gave ``SIGNOFF
+PASS ordos_eq_compact: 30 passed`` with the release bars on; its record
+check passed all 18 items, and its DRC ran 590 rules in 821 s with no
+marker (the recording run's full deck, 41 minutes, had none either). ``git
+diff c2f8dd3 3df4aab`` on the 1.x stage inputs (``flow/ordos_eq``,
+``flow/lib``, ``constraints``, ``rtl``, ``eco``, ``design.json``) and the three
+1.x configurations is empty, and ``signoff run --only lock,design`` passed
+on each of them. Run 24's build folder holds stages that ``make`` built from
+the same committed inputs over runs 22 to 24 (each stage reruns when its
+inputs' content changes); a rebuild of the derivative from an empty build
+folder in one run has not finished yet. The figures are listed below against
+release 1.2, from sign-off unless another source is named.
 
 =================================  ======================  =======================================================
 Figure                             Release 1.2 (run 18)    Release 2.0 (run 24)
@@ -402,6 +413,10 @@ The list below holds what the checks showed or left out. No item of the 1.x
 releases is pending, since ``signoff/pending`` was removed once run 18 met
 ECO 2's goals.
 
+- Release 2.0 (run 24) was built by ``make`` in a build folder whose stages
+  up to the post-route ECO date from runs 22 and 23, on the same committed
+  inputs; it has not yet been rebuilt from an empty build folder in one run
+  and signed off there.
 - Release 1.2 meets sign-off's clock slew limit of 150 ps at the typical
   corner (103.0 ps by ``scripts/clock_pin_slew.tcl`` on run 18's database
   and sign-off's parasitics, 103.04 ps by sign-off), but not at the slow

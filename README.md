@@ -19,8 +19,12 @@ Releases 1.0, 1.1 and 1.2 are signed off with `SIGNOFF PASS` (runs 15, 16
 and 18), and one `make signoff` from an empty build folder has rebuilt and
 passed all three. Release 2.0, `ordos_eq_compact`, is release 1.1's logic
 taken through the whole flow again in the next chip's smaller slot
-(2,351.52 x 1,175.58 um); its layout, run 24, is signed off with
-`SIGNOFF PASS ordos_eq_compact: 29 passed` and passes every own check.
+(2,351.52 x 1,175.58 um); its layout, run 24, is signed off: the
+recording run gave `SIGNOFF PASS ordos_eq_compact: 29 passed`, the release
+run on 3df4aab `SIGNOFF PASS ordos_eq_compact: 30 passed` with the record
+compared, and every own check passes. Run 24 was built by `make` in a build
+folder whose earlier stages date from runs 22 and 23 (same committed
+inputs); a rebuild of 2.0 from an empty build folder has not finished yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, section 12.
 
@@ -65,7 +69,7 @@ worst corner for hold and the typical corner for power.
 | 1.0 | 8a1ca64 | 15 | `SIGNOFF PASS ordos_eq: 30 passed` | 2,509.92 x 1,254.96 um | +0.025 ns | +0.043 ns | +0.208 ns | 113.31 mW |
 | 1.1 | e16bf4a | 16 | `SIGNOFF PASS ordos_eq_eco1: 31 passed` | 2,509.92 x 1,254.96 um | +0.052 ns | +0.042 ns | +0.207 ns | 113.37 mW |
 | 1.2 | c2f8dd3 | 18 | `SIGNOFF PASS ordos_eq_eco2: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.0405 ns | +0.255 ns | 101.06 mW |
-| 2.0 | release run next | 24 | `SIGNOFF PASS ordos_eq_compact: 29 passed` (recording run) | 2,351.52 x 1,175.58 um | +0.051 ns | +0.061 ns | +0.340 ns | 98.99 mW |
+| 2.0 | 3df4aab | 24 | `SIGNOFF PASS ordos_eq_compact: 30 passed` | 2,351.52 x 1,175.58 um | +0.051 ns | +0.061 ns | +0.340 ns | 98.99 mW |
 
 ## Use
 
@@ -149,7 +153,9 @@ link to a cache folder.
 
 ## Open
 
-No item of any release is pending. The known weaknesses are listed in
+No item of any release is pending. Release 2.0 has not yet been rebuilt
+from an empty build folder in one `make compact-signoff`. The known
+weaknesses are listed in
 `doc/release_notes.rst`, section 5; for release 2.0 the closest margins are
 the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
 (+0.051 ns) and hold (+0.061 ns), and its last repair stage moves chain heads
