@@ -417,7 +417,7 @@ ECO 2's goals.
   up to the post-route ECO date from runs 22 and 23, on the same committed
   inputs; it has not yet been rebuilt from an empty build folder in one run
   and signed off there. A rebuild started on 3df4aab matched run 24's stage
-  databases through the last repair stage (run record, section 5.3)
+  databases through the final stage (run record, section 5.3)
   before the session ended.
 - Release 1.2 meets sign-off's clock slew limit of 150 ps at the typical
   corner (103.0 ps by ``scripts/clock_pin_slew.tcl`` on run 18's database

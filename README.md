@@ -25,7 +25,7 @@ run on 3df4aab `SIGNOFF PASS ordos_eq_compact: 30 passed` with the record
 compared, and every own check passes. Run 24 was built by `make` in a build
 folder whose earlier stages date from runs 22 and 23 (same committed
 inputs); a rebuild of 2.0 from an empty build folder has not finished yet
-(it matched run 24's databases through the last repair stage,
+(it matched run 24's databases through the final stage,
 `runs/compact.rst`, section 5.3).
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, section 12.
