@@ -582,12 +582,14 @@ compact-checks:
 # The derivative's floorplan check reads its own settings. It is a check of
 # the global placement, where it traces the scan chains and clock gates
 # without the buffers and delay cells of the later stages, so its own-check
-# run reads 3_1_global too.
+# run reads 3_1_global too. COMPACT_FLOW points the settings at the
+# derivative's build folder, whose floorplan report the check reads (the
+# exported FLOW_BUILD names the 1.x folder).
 COMPACT_CHECK_DB ?= $(COMPACT_BUILD)/3_1_global.odb
 
 check-compact-floorplan compact-floorplan:
 	@test -f $(COMPACT_CHECK_DB) || { echo "no database $(COMPACT_CHECK_DB)"; exit 1; }
-	CHECK_DB=$(abspath $(COMPACT_CHECK_DB)) CHECK_SETUP=flow/$(COMPACT_DESIGN)/setup.tcl \
+	$(COMPACT_FLOW) CHECK_DB=$(abspath $(COMPACT_CHECK_DB)) CHECK_SETUP=flow/$(COMPACT_DESIGN)/setup.tcl \
 		$(OPENROAD) -log $(COMPACT_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 compact-early:

@@ -56,14 +56,29 @@ if {[info exists die_plan]} {
 
 # The starting utilization counts the floorplan's cells and macros, as the
 # floorplan stage recorded them, over this core.
+# The report must be the one of this layout: its die line must match the
+# database's die, or the check stops with an error.
 set recorded {}
 set handle [open $reports/floorplan.txt]
 foreach line [split [read $handle] \n] {
     if {[regexp {^(standard cells|macros) \(um2\)\s+([0-9.eE+-]+)} $line -> label value]} {
         dict set recorded $label $value
     }
+    if {[regexp {^die \(um\)\s+([0-9.]+) x ([0-9.]+)} $line -> report_width report_height]} {
+        dict set recorded die [list $report_width $report_height]
+    }
 }
 close $handle
+foreach label {"standard cells" macros die} {
+    if {![dict exists $recorded $label]} {
+        error "$reports/floorplan.txt has no line for $label"
+    }
+}
+lassign [dict get $recorded die] report_width report_height
+if {abs($report_width - $die_width) >= 0.01 || abs($report_height - $die_height) >= 0.01} {
+    error [format "%s/floorplan.txt is of a die of %.2f x %.2f um, not of this database's %.2f x %.2f um" \
+        $reports $report_width $report_height $die_width $die_height]
+}
 set starting [expr {([dict get $recorded "standard cells"] + [dict get $recorded macros]) / ($core_width * $core_height)}]
 result utilization [expr {$starting <= $utilization && $starting > $utilization - 0.01}] \
     [format "starting %.4f, target %.2f" $starting $utilization]
