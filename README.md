@@ -22,11 +22,11 @@ taken through the whole flow again in the next chip's smaller slot
 (2,351.52 x 1,175.58 um); its layout, run 24, is signed off: the
 recording run gave `SIGNOFF PASS ordos_eq_compact: 29 passed`, the release
 run on 3df4aab `SIGNOFF PASS ordos_eq_compact: 30 passed` with the record
-compared, and every own check passes. Run 24 was built by `make` in a build
-folder whose earlier stages date from runs 22 and 23 (same committed
-inputs); a rebuild of 2.0 from an empty build folder has not finished yet
-(it matched run 24's databases through the final stage,
-`runs/compact.rst`, section 5.3).
+compared, and every own check passes. Run 25 rebuilt 2.0 from an empty
+build folder through `make compact-signoff SIGNOFF_FLAGS=--record`: every
+stage database equals run 24's, and sign-off gave `SIGNOFF PASS
+ordos_eq_compact: 29 passed` with the same figures (`runs/compact.rst`,
+section 5.3).
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, section 12.
 
@@ -46,7 +46,7 @@ the same targets are in the release notes (section 1.3).
 | Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | met in both modes at every corner (sign-off's slack check, run 24); its own figure is not in the record |
 | Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | 1,664 (`bench_cycles_per_block`, run 24) |
 | Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | 1.1's patched RTL; equivalence, bench, coverage and mutants pass (run 24) |
-| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan check, run 21); views check passes on run 24 |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan report, run 21; floorplan check, run 25); views check passes on run 24 |
 | Pins | streams on the south edge in the neighbours' order, ring and scan on the west | unchanged (`frozen`), view checks pass, run 18 | south pins at 3.84 um from x = 48 um, clear of every macro and halo (floorplan check); 86 pins in order (views check, run 24) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no shape on TopMetal2 (own check, run 18) | no shape on TopMetal2 (own check, run 24) |
 | Scan | full scan, clock gating throughout | all eight chains shift their length (`scan_shift`, run 18) | all eight chains shift their length (`scan_shift`, run 24) |
@@ -104,6 +104,7 @@ for their run time (several hours); `make signoff` runs them.
 | `make compact-checks` | the own checks of ECO 1 with the step paths, a decision-loop bound of 0.20 ns and the clock-pin slew at every corner and mode on `build/compact/6_final.odb`, and the derivative's floorplan check on its global placement |
 | `make power-split` | release 1.1's power by kind, unit and component from a sign-off power table (`POWER_DB`, `POWER_RECORD` for another run) |
 | `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
+| `$PYTHON_EXE scripts/compare_gds.py A.gds B.gds` | whether two GDS files hold the same layout (klayout's `LayoutDiff`; `--self-test A.gds` shows it reading a moved shape) |
 | `bash tests/bench/run.sh` | the testbench's eleven runs in Verilator |
 | `python3 -m model.selftest` | the reference model's self-checks |
 | `python3 -m model.schedule --check` | the cycle-exact schedule check |
@@ -155,9 +156,7 @@ link to a cache folder.
 
 ## Open
 
-No item of any release is pending. Release 2.0 has not yet been rebuilt
-from an empty build folder in one `make compact-signoff`. The known
-weaknesses are listed in
+No item of any release is pending. The known weaknesses are listed in
 `doc/release_notes.rst`, section 5; for release 2.0 the closest margins are
 the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
 (+0.051 ns) and hold (+0.061 ns), and its last repair stage moves chain heads
