@@ -385,11 +385,12 @@ diff c2f8dd3 3df4aab`` on the 1.x stage inputs (``flow/ordos_eq``,
 1.x configurations is empty, and ``signoff run --only lock,design`` passed
 on each of them. Run 24's build folder holds stages that ``make`` built from
 the same committed inputs over runs 22 to 24 (each stage reruns when its
-inputs' content changes). Run 25 rebuilt the derivative from an empty build
-folder in a clone: every stage database equals run 24's, the GDS's layout is
-identical, and ``make compact-signoff SIGNOFF_FLAGS=--record`` gave
-``SIGNOFF PASS ordos_eq_compact: 29 passed`` with the same figures and every
-own check passing (run record, section 5.3). The figures are listed below
+inputs' content changes). Runs 25 and 26 rebuilt the derivative from an
+empty build folder, run 26 in one ``make compact-signoff
+SIGNOFF_FLAGS=--record`` on ca6478b: every stage database equals run 24's,
+the GDS's layout is identical, and sign-off gave ``SIGNOFF PASS
+ordos_eq_compact: 29 passed`` with the same figures and every own check
+passing (run record, sections 5.3 and 5.4). The figures are listed below
 against release 1.2, from sign-off unless another source is named.
 
 =================================  ======================  =======================================================
@@ -416,15 +417,13 @@ The list below holds what the checks showed or left out. No item of the 1.x
 releases is pending, since ``signoff/pending`` was removed once run 18 met
 ECO 2's goals.
 
-- Release 2.0's rebuild from an empty build folder (run 25, run record,
-  section 5.3) ran in parts: ``make compact`` and a first ``make
-  compact-signoff`` on 3df4aab, whose floorplan check stopped on a
-  missing 1.x report, and a second ``make compact-signoff`` on ca6478b,
-  which fixed that check's report path, with no stage run again. The
-  derivative has not been rebuilt by one command from an empty folder on
-  one commit. Until ca6478b the floorplan check's utilization item read
-  1.x's floorplan report in the build folder of runs 19 to 24 (0.5989
-  for 0.5991).
+- Until ca6478b the derivative's floorplan check read the starting
+  utilization from 1.x's floorplan report, so in the build folder of runs
+  19 to 24 its utilization item passed on 1.x's cell area (0.5989 for
+  0.5991), and in a folder without 1.x's it stopped (run 25's first
+  sign-off part, run record, section 5.3). Release 2.0's recording and
+  release runs (run 24, 3df4aab) predate the fix; run 26 passed it on
+  ca6478b with the same layout.
 - Release 1.2 meets sign-off's clock slew limit of 150 ps at the typical
   corner (103.0 ps by ``scripts/clock_pin_slew.tcl`` on run 18's database
   and sign-off's parasitics, 103.04 ps by sign-off), but not at the slow

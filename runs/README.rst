@@ -41,7 +41,8 @@ row after the third round and the final stage, with sign-off's setup and
 hold. Run 25 is release 2.0 rebuilt from an empty build folder in a clone,
 through ``make compact`` and ``make compact-signoff SIGNOFF_FLAGS=--record``
 (``compact.rst``, section 5.3); its stage databases equal run 24's, and its
-row is sign-off's.
+row is sign-off's. Run 26 is the same in one ``make compact-signoff
+SIGNOFF_FLAGS=--record`` on ca6478b from an empty build folder (section 5.4).
 
 The runs are listed below.
 
@@ -80,4 +81,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 24   compact.rst            fix (2)    +0.038    --        +0.035     0         0    --          +0.34 ns
 24   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
 25   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
+26   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -22,11 +22,11 @@ taken through the whole flow again in the next chip's smaller slot
 (2,351.52 x 1,175.58 um); its layout, run 24, is signed off: the
 recording run gave `SIGNOFF PASS ordos_eq_compact: 29 passed`, the release
 run on 3df4aab `SIGNOFF PASS ordos_eq_compact: 30 passed` with the record
-compared, and every own check passes. Run 25 rebuilt 2.0 from an empty
-build folder through `make compact-signoff SIGNOFF_FLAGS=--record`: every
-stage database equals run 24's, and sign-off gave `SIGNOFF PASS
-ordos_eq_compact: 29 passed` with the same figures (`runs/compact.rst`,
-section 5.3).
+compared, and every own check passes. Run 26, one `make compact-signoff
+SIGNOFF_FLAGS=--record` on ca6478b from an empty build folder, rebuilt 2.0:
+every stage database equals run 24's, sign-off gave `SIGNOFF PASS
+ordos_eq_compact: 29 passed` with the same figures, and every own check
+passed (`runs/compact.rst`, sections 5.3 and 5.4).
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, section 12.
 
