@@ -19,8 +19,8 @@ FUNC_SDC   := constraints/$(DESIGN)_func.sdc
 SIGNOFF    := signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan global place cts grt route final gds views signoff check-floorplan early image clean FORCE \
-	ci ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-four-state ci-flow ci-compact-flow \
-	ci-early ci-compact-early ci-floorplan ci-compact-floorplan \
+	ci ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-spare-lock ci-four-state ci-flow ci-compact-flow \
+	ci-spare-flow ci-early ci-compact-early ci-spare-early ci-floorplan ci-compact-floorplan ci-spare-floorplan \
 	eco-rtl eco-unit eco-synth eco eco-views eco-signoff eco-judge eco-checks \
 	eco2 eco2-views eco2-signoff eco2-judge eco2-checks
 
@@ -192,8 +192,8 @@ define write_views
 	ls -l $(1)/views
 endef
 
-# The views of release 1.0, of both ECOs and of release 2.0.
-views: $(BUILD)/6_final.gds eco-views eco2-views compact-views
+# The views of release 1.0, of both ECOs and of releases 2.0 and 2.1.
+views: $(BUILD)/6_final.gds eco-views eco2-views compact-views spare-views
 	$(call write_views,$(BUILD))
 
 # ------------------------------------------------------------------------------
@@ -204,7 +204,8 @@ views: $(BUILD)/6_final.gds eco-views eco2-views compact-views
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, then ECO 1, ECO 2 and release 2.0, each with its own checks.
+# Release 1.0, then ECO 1, ECO 2 and releases 2.0 and 2.1, each with its own
+# checks.
 # SIGNOFF_FLAGS=--record writes each configuration's figures into
 # runs/signoff.csv from passing runs.
 signoff: views
@@ -215,6 +216,7 @@ signoff: views
 	$(MAKE) --no-print-directory eco-judge || status=1; \
 	$(MAKE) --no-print-directory eco2-judge || status=1; \
 	$(MAKE) --no-print-directory compact-judge || status=1; \
+	$(MAKE) --no-print-directory spare-judge || status=1; \
 	exit $$status
 
 # The ECO's own checks add the step paths, and the four-state check reads the
@@ -596,12 +598,119 @@ compact-early:
 	@test -f $(COMPACT_CHECK_DB) || { echo "no database $(COMPACT_CHECK_DB)"; exit 1; }
 	signoff run $(COMPACT_SIGNOFF) --early $(COMPACT_CHECK_DB)
 
+# ------------------------------------------------------------------------------
+# Release 2.1: the compact derivative with spare cells
+# ------------------------------------------------------------------------------
+# Release 2.0 built again in its own folder with spare-cell groups placed
+# after global placement. The spare stage starts from 2.0's global placement,
+# whose stages and inputs 2.1 shares, and every later stage is 2.0's, run
+# through flow/ordos_eq_compact_spare/stage.tcl.
+SPARE         := compact_spare
+SPARE_DESIGN  := $(DESIGN)_$(SPARE)
+SPARE_BUILD   := build/$(SPARE)
+SPARE_SIGNOFF := signoff/$(SPARE_DESIGN).toml
+SPARE_OUT     := build/signoff/$(SPARE_DESIGN)
+SPARE_FLOW    := FLOW_BUILD=$(abspath $(SPARE_BUILD)) SPARE_BASE=$(abspath $(COMPACT_BUILD))
+SPARE_SETUP   := $(addprefix flow/$(SPARE_DESIGN)/,stage.tcl setup.tcl constraints.tcl) $(COMPACT_SETUP)
+
+# $(call spare_stage,SCRIPT,LOG) runs the derivative's stage SCRIPT for 2.1.
+define spare_stage
+	@mkdir -p $(SPARE_BUILD)/reports
+	@touch $@.running
+	$(SPARE_FLOW) STAGE=$(1) $(OPENROAD) -log $(SPARE_BUILD)/$(2).log flow/$(SPARE_DESIGN)/stage.tcl
+	@rm -f $@.running
+endef
+
+# The floorplan, scan chain and SRAM register reports of 2.0's early stages
+# are 2.1's too, and the later stages and checks read them from its folder.
+$(SPARE_BUILD)/spares.inputs: $(COMPACT_BUILD)/3_1_global.odb flow/$(SPARE_DESIGN)/spares.tcl $(SPARE_SETUP) FORCE
+	$(stamp)
+
+$(SPARE_BUILD)/3_1_global.odb: $(SPARE_BUILD)/spares.inputs
+	@mkdir -p $(SPARE_BUILD)/reports
+	cp $(addprefix $(COMPACT_BUILD)/reports/,floorplan.txt scan_chains.txt sram_registers.txt) $(SPARE_BUILD)/reports/
+	$(call spare_stage,spares.tcl,3_1_global)
+
+# $(call spare_rules,INPUT,STAMP,SCRIPTS,OUTPUT,LOG,EXTRA) gives the stamp and
+# the stage of one later stage, which runs the first of SCRIPTS.
+define spare_rules
+$(SPARE_BUILD)/$(2).inputs: $(SPARE_BUILD)/$(1).odb $(call compact_scripts,$(3)) $(6) $(SPARE_SETUP) FORCE
+	$$(stamp)
+
+$(SPARE_BUILD)/$(4).odb: $(SPARE_BUILD)/$(2).inputs
+	$$(call spare_stage,$(firstword $(3)),$(5))
+endef
+
+SPARE_LOOP := flow/lib/corner_spef.tcl flow/$(COMPACT_DESIGN)/loop_margin.tcl
+
+$(eval $(call spare_rules,3_1_global,place,place.tcl,3_place,3_place,))
+$(eval $(call spare_rules,3_place,cts,cts.tcl,4_cts,4_cts,))
+$(eval $(call spare_rules,4_cts,grt,global_route.tcl,5_1_grt,5_1_grt,))
+$(eval $(call spare_rules,5_1_grt,route,route.tcl,5_2_route,5_2_route,flow/lib/corner_spef.tcl))
+$(eval $(call spare_rules,5_2_route,eco,eco.tcl,5_route,5_3_eco,$(SPARE_LOOP)))
+$(eval $(call spare_rules,5_route,fix,eco_fix.tcl extract.tcl,5_4_fix,5_4_fix,$(SPARE_LOOP)))
+$(eval $(call spare_rules,5_4_fix,final,final.tcl,6_final,6_final,flow/lib/corner_spef.tcl))
+
+$(SPARE_BUILD)/6_final.gds: $(SPARE_BUILD)/6_final.odb flow/lib/stream.py
+	$(call stream_gds,$(SPARE_BUILD))
+
+.PHONY: spare spare-global spare-place spare-grt spare-views spare-signoff spare-judge spare-checks \
+	spare-floorplan spare-early
+
+spare-global: $(SPARE_BUILD)/3_1_global.odb
+spare-place: $(SPARE_BUILD)/3_place.odb
+spare-grt: $(SPARE_BUILD)/5_1_grt.odb
+spare: $(SPARE_BUILD)/6_final.gds
+
+# The views of 2.1 add the scan chains as traced in the final netlist, since
+# the last repair moves chain heads after the scan stage's report, and the
+# spare-cell table, which the spare-cell check writes.
+spare-views: spare
+	$(call write_views,$(SPARE_BUILD))
+	python3 scripts/trace_scan_chains.py $(SPARE_BUILD)/views/$(DESIGN).v $(SPARE_BUILD)/views/$(DESIGN).scan_chains.txt
+	$(MAKE) --no-print-directory check-spares SPARES_DB=$(SPARE_BUILD)/6_final.odb \
+		SPARES_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt SPARES_TABLE=$(SPARE_BUILD)/views/$(DESIGN).spares.txt
+
+spare-signoff: spare-views
+	$(MAKE) --no-print-directory spare-judge
+
+# The logic is 2.0's, so equivalence and the four-state check read 2.0's
+# patched RTL and synthesis.
+spare-judge: $(COMPACT_BUILD)/design.json $(COMPACT_BUILD)/1_synth.v
+	@status=0; \
+	signoff run $(SPARE_SIGNOFF) -j $(THREADS) --out $(SPARE_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	exit $$status
+
+spare-checks:
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS) check-clock-slew check-spare-floorplan check-spares" \
+		RTL_FILES="$(COMPACT_RTL)" CHECKS_BUILD=build/checks-$(SPARE) CHECKS_DB=$(SPARE_BUILD)/6_final.odb \
+		SCAN_DB=$(SPARE_BUILD)/6_final.odb LOOP_MIN=0.20 SCAN_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt \
+		LOOP_SPEF_DIR=$(SPARE_OUT)/parasitics CHECKS_GDS=$(SPARE_BUILD)/6_final.gds VIEWS_DIR=$(SPARE_BUILD)/views \
+		VIEWS_DIE="2351.52 1175.58" VIEWS_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt \
+		STEP_DB=$(SPARE_BUILD)/6_final.odb STEP_SPEF_DIR=$(SPARE_OUT)/parasitics \
+		SLEW_DB=$(SPARE_BUILD)/6_final.odb SLEW_SPEF_DIR=$(SPARE_OUT)/parasitics SPARES_DB=$(SPARE_BUILD)/6_final.odb \
+		SPARES_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt
+
+# The floorplan check of 2.1 reads its global placement, spares included,
+# with the derivative's settings.
+SPARE_CHECK_DB ?= $(SPARE_BUILD)/3_1_global.odb
+
+check-spare-floorplan spare-floorplan:
+	@test -f $(SPARE_CHECK_DB) || { echo "no database $(SPARE_CHECK_DB)"; exit 1; }
+	$(SPARE_FLOW) CHECK_DB=$(abspath $(SPARE_CHECK_DB)) CHECK_SETUP=flow/$(COMPACT_DESIGN)/setup.tcl \
+		$(OPENROAD) -log $(SPARE_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+spare-early:
+	@test -f $(SPARE_CHECK_DB) || { echo "no database $(SPARE_CHECK_DB)"; exit 1; }
+	signoff run $(SPARE_SIGNOFF) --early $(SPARE_CHECK_DB)
+
 # A stage that stopped part way, by an error or a kill, leaves its marker
 # behind. Its target may already hold a database that it saved between steps,
 # so the target goes too and the stage runs again from its start. Only one
 # make may therefore work on a build folder at a time.
 STOPPED := $(wildcard $(BUILD)/*.running $(ECO_BUILD)/*.running $(ECO2_BUILD)/*.running \
-	$(COMPACT_BUILD)/*.running)
+	$(COMPACT_BUILD)/*.running $(SPARE_BUILD)/*.running)
 $(foreach marker,$(STOPPED),$(info removing $(basename $(marker)) of a stage that stopped)$(shell rm -f $(basename $(marker)) $(marker)))
 
 # ------------------------------------------------------------------------------
@@ -677,8 +786,9 @@ image: $(IMAGE_BUILD)/$(IMAGE_STAGE).odb
 # Each step runs even when an earlier one failed, and a step whose input is
 # missing fails. Steps joined by + run side by side, each into its own log
 # under build/ci, which is printed once the group has ended.
-CI_STEPS := ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-four-state \
-	ci-flow+ci-compact-flow ci-early+ci-compact-early ci-floorplan ci-compact-floorplan
+CI_STEPS := ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-spare-lock ci-four-state \
+	ci-flow+ci-compact-flow ci-early+ci-spare-flow ci-compact-early+ci-spare-early \
+	ci-floorplan ci-compact-floorplan ci-spare-floorplan
 CI_LOGS  := build/ci
 
 # The steps side by side run with STOPPED empty. Otherwise a make that starts
@@ -724,12 +834,17 @@ ci-eco2-lock: $(ECO_BUILD)/design.json
 ci-compact-lock: $(COMPACT_BUILD)/design.json
 	signoff run $(COMPACT_SIGNOFF) --only lock,design --out build/signoff-ci-$(COMPACT)
 
+ci-spare-lock: $(COMPACT_BUILD)/design.json
+	signoff run $(SPARE_SIGNOFF) --only lock,design --out build/signoff-ci-$(SPARE)
+
 ci-four-state:
 	$(MAKE) --no-print-directory check-four-state
 
 ci-flow: $(BUILD)/3_1_global.odb
 
 ci-compact-flow: $(COMPACT_BUILD)/3_1_global.odb
+
+ci-spare-flow: $(SPARE_BUILD)/3_1_global.odb
 
 ci-early:
 	$(MAKE) --no-print-directory early CHECK_DB=$(BUILD)/3_1_global.odb
@@ -742,6 +857,12 @@ ci-floorplan:
 
 ci-compact-floorplan:
 	$(MAKE) --no-print-directory compact-floorplan
+
+ci-spare-early:
+	$(MAKE) --no-print-directory spare-early
+
+ci-spare-floorplan:
+	$(MAKE) --no-print-directory spare-floorplan
 
 clean:
 	rm -rf $(BUILD)

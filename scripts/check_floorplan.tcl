@@ -603,11 +603,18 @@ proc reaches_port {net name} {
     return 0
 }
 
+# Spare registers stay off the chains, with scan enable tied low, until a
+# metal-only change takes them into use. The spare-cell check holds them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        incr scan_flops
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set enable [[$inst findITerm SCE] getNet]
+    if {[string match spare_* [$inst getName]] && $enable ne "NULL" && [string match spare_*_tie_* [$enable getName]]} {
+        incr spare_flops
+        continue
     }
+    incr scan_flops
 }
 
 set chained 0
@@ -654,7 +661,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     result "scan chain $index" [expr {[llength $problems] == 0 && $length > 0}] \
         [expr {[llength $problems] ? [lrange $problems 0 3] : "$length flops on $expected_clock"}]
 }
-result scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+result scan_coverage [expr {$chained == $scan_flops}] \
+    "$chained of $scan_flops scan flops in chains[expr {$spare_flops ? ", $spare_flops tied-off spare registers beside them" : ""}]"
 
 set plain 0
 foreach inst [$block getInsts] {

@@ -20,6 +20,7 @@ LOOP_SDC       ?= constraints/ordos_eq_func.sdc
 LOOP_MIN       ?= 0.0
 CHECKS_GDS     ?= $(CHECKS_FLOW)/6_final.gds
 VIEWS_DIR      ?= $(CHECKS_FLOW)/views
+VIEWS_CHAINS   ?=
 STEP_DB        ?= $(CHECKS_FLOW)/6_final.odb
 STEP_SPEF_DIR  ?= build/signoff/ordos_eq/parasitics
 STEP_SDC       ?= constraints/ordos_eq_func.sdc
@@ -27,10 +28,14 @@ STEP_SETUP_MIN ?= 1.0
 STEP_TIMEOUT   ?= 1200
 SLEW_DB        ?= $(CHECKS_FLOW)/6_final.odb
 SLEW_SPEF_DIR  ?= build/signoff/ordos_eq/parasitics
+SPARES_DB      ?= $(CHECKS_FLOW)/6_final.odb
+SPARES_CHAINS  ?= $(CHECKS_FLOW)/reports/scan_chains.txt
+SPARES_REACH   ?= 220.0
+SPARES_GROUPS  ?= 72
 
 CHECK_TARGETS := check-four-state check-scan-shift check-decision-loop check-topmetal2 check-views
 
-.PHONY: checks $(CHECK_TARGETS) check-step-paths check-clock-slew
+.PHONY: checks $(CHECK_TARGETS) check-step-paths check-clock-slew check-spares
 
 # ------------------------------------------------------------------------------
 # One target a check
@@ -73,11 +78,19 @@ check-clock-slew:
 		status=$$?; grep -h "^clock pins\|^tree buffer\|^CHECK" $(CHECKS_BUILD)/clock_pin_slew_$${corner}_$${mode}.log; \
 		exit $$status' sh {}
 
+# SPARES_TABLE also writes the spare-cell table of the hand-off views.
+check-spares:
+	SPARES_DB=$(SPARES_DB) SPARES_CHAINS=$(SPARES_CHAINS) SPARES_REACH=$(SPARES_REACH) SPARES_GROUPS=$(SPARES_GROUPS) \
+		openroad -python -threads 1 -no_init -no_splash -exit scripts/check_spares.py $(if $(SPARES_TABLE),--table $(SPARES_TABLE))
+
 check-topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2_empty.py $(CHECKS_GDS)
 
+# VIEWS_CHAINS names the scan stage's chain report, against which the traced
+# chains of the views are held.
 check-views:
-	python3 scripts/check_views.py --jobs $(CHECKS_THREADS) $(if $(VIEWS_DIE),--die $(VIEWS_DIE)) $(VIEWS_DIR)
+	python3 scripts/check_views.py --jobs $(CHECKS_THREADS) $(if $(VIEWS_DIE),--die $(VIEWS_DIE)) \
+		$(if $(VIEWS_CHAINS),--chains $(VIEWS_CHAINS)) $(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # All checks

@@ -46,6 +46,8 @@ MACRO_COLOUR = (60, 60, 70)
 PIN_COLOUR = (0, 0, 0)
 LOOP_COLOUR = (0, 0, 0)
 OUTLINE_COLOUR = (150, 150, 150)
+SPARE_COLOUR = (255, 221, 0)
+SPARE_EDGE = (0, 0, 0)
 
 # ------------------------------------------------------------------------------
 # Text
@@ -109,6 +111,41 @@ def write_png(image, picture):
 
 
 # ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# A group is a few pixels across, so it is ringed in yellow edged with black,
+# which stands out on every unit colour and on white.
+RING_WIDTH = 5
+
+
+def group_boxes(spares):
+    boxes = {}
+    for x0, y0, x1, y1, group in spares:
+        box = boxes.setdefault(group, [x0, y0, x1, y1])
+        box[:] = [min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1)]
+    return boxes
+
+
+def draw_ring(image, column, row, radius):
+    top, left = max(row - radius - 1, 0), max(column - radius - 1, 0)
+    window = image[top:row + radius + 2, left:column + radius + 2]
+    rows, columns = numpy.ogrid[top - row:top - row + window.shape[0], left - column:left - column + window.shape[1]]
+    distance = numpy.hypot(rows, columns)
+    window[(distance < radius + 0.5) & (distance >= radius - RING_WIDTH + 0.5)] = SPARE_EDGE
+    window[(distance < radius - 0.5) & (distance >= radius - RING_WIDTH + 1.5)] = SPARE_COLOUR
+
+
+def ring_groups(image, spares, scale):
+    # Rings in die pixels, north up
+    height = image.shape[0]
+    for x0, y0, x1, y1 in group_boxes(spares).values():
+        column = int((x0 + x1) / 2 * scale)
+        row = height - 1 - int((y0 + y1) / 2 * scale)
+        radius = int(numpy.hypot(x1 - x0, y1 - y0) / 2 * scale) + RING_WIDTH + 2
+        draw_ring(image, column, row, radius)
+
+
+# ------------------------------------------------------------------------------
 # Density picture
 # ------------------------------------------------------------------------------
 def density_picture():
@@ -118,7 +155,7 @@ def density_picture():
 
     # Cell area per pixel gives the shade, macros are drawn solid on top.
     density = numpy.zeros((height, width))
-    macros, pins = [], []
+    macros, pins, spares = [], [], []
     for record in records[1:]:
         if record[0] == "cell":
             x0, y0, x1, y1 = (float(value) for value in record[1:5])
@@ -129,6 +166,12 @@ def density_picture():
             macros.append([float(value) for value in record[1:5]])
         elif record[0] == "pin":
             pins.append([float(value) for value in record[1:3]])
+        elif record[0] == "spare":
+            x0, y0, x1, y1 = (float(value) for value in record[1:5])
+            column = min(int((x0 + x1) / 2 * scale), width - 1)
+            row = min(int((y0 + y1) / 2 * scale), height - 1)
+            density[row, column] += (x1 - x0) * (y1 - y0) * scale * scale
+            spares.append([x0, y0, x1, y1, record[5]])
 
     # Density is averaged over blocks of a few pixels, or single cells show as dots.
     block = 6
@@ -145,7 +188,16 @@ def density_picture():
     for x, y in pins:
         row, column = min(int(y * scale), height - 1), min(int(x * scale), width - 1)
         image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (210, 30, 30)
-    return image[::-1]
+    image = image[::-1]
+    if not spares:
+        return image
+
+    # Spare rings and their key below the die
+    ring_groups(image, spares, scale)
+    key = numpy.full((TEXT_HEIGHT + 20, width, 3), 255, dtype=numpy.uint8)
+    draw_ring(key, 24, 10 + TEXT_HEIGHT // 2, TEXT_HEIGHT // 2 + 2)
+    draw_text(key, f"spare group ({len(group_boxes(spares))})", 44, 10, (0, 0, 0))
+    return numpy.concatenate([image, key])
 
 
 # ------------------------------------------------------------------------------
@@ -173,7 +225,7 @@ def units_picture():
     classes, rows, columns, areas = [], [], [], []
     counts = numpy.zeros(len(UNITS), dtype=int)
     prefixes = {}
-    macros, pins, loops = [], [], []
+    macros, pins, loops, spares = [], [], [], []
     fillers = 0
     for record in records[1:]:
         if record[0] == "cell":
@@ -203,6 +255,8 @@ def units_picture():
             pins.append([float(value) for value in record[1:3]])
         elif record[0] == "loop":
             loops.append([float(value) for value in record[1:5]] + [record[5]])
+        elif record[0] == "spare":
+            spares.append([float(value) for value in record[1:5]] + [record[5]])
         else:
             sys.exit(f"image.py: unknown record {record[0]}")
     if not classes:
@@ -213,6 +267,8 @@ def units_picture():
         print(f"{unit:<22} {prefixes[unit][0]:>8} {prefixes[unit][1]:>8}")
     print(f"{'(no unit, grey)':<22} {counts[OTHER]:>8}")
     print(f"{'(filler, not drawn)':<22} {fillers:>8}")
+    if spares:
+        print(f"{'(spare, ringed)':<22} {len(spares):>8}")
 
     # Each pixel takes the colour of the class with the most cell area within
     # two pixels, shaded in four steps of density. Blended colours and finer
@@ -251,13 +307,20 @@ def units_picture():
         for column in (left, left + 1, right - 1, right):
             span = die[top:bottom + 1, column]
             span[dash[:len(span)]] = LOOP_COLOUR
+    for x0, y0, x1, y1, _ in spares:
+        left, bottom = pixel(x0, y0)
+        right, top = pixel(x1, y1)
+        die[max(top, 0):bottom + 1, left:right + 1] = SPARE_COLOUR
+    ring_groups(die, spares, scale)
 
     # Legend
     entries = [(label, colour, f"{counts[index]:,}") for index, (label, colour, _) in enumerate(UNITS)]
     entries.append(("SRAM macros", MACRO_COLOUR, f"{len(macros)}"))
     entries.append(("pins", PIN_COLOUR, f"{len(pins)}"))
     if loops:
-        entries.append(("decision-loop region" if loops[0][4] == "region" else "decision-loop register box", None, ""))
+        entries.append(("decision-loop region" if loops[0][4] == "region" else "decision-loop register box", "loop", ""))
+    if spares:
+        entries.append(("spare group", "ring", f"{len(group_boxes(spares))}"))
     columns_per_row = 3
     entry_width = width // columns_per_row
     entry_height = TEXT_HEIGHT + 10
@@ -280,7 +343,9 @@ def units_picture():
     for index, (label, colour, count) in enumerate(entries):
         x = margin + index % columns_per_row * entry_width
         y = legend_top + index // columns_per_row * entry_height
-        if colour is None:
+        if colour == "ring":
+            draw_ring(canvas, x + 14, y + TEXT_HEIGHT // 2, TEXT_HEIGHT // 2 + 2)
+        elif colour == "loop":
             swatch = canvas[y:y + TEXT_HEIGHT, x:x + 28]
             swatch[[0, 1, -2, -1], :] = numpy.where(dash[:28, None], LOOP_COLOUR, 255)
             swatch[:, [0, 1, -2, -1]] = numpy.where(dash[:TEXT_HEIGHT, None, None], LOOP_COLOUR, 255)

@@ -133,11 +133,18 @@ set handle [open $::env(IMAGE_DATA) w]
 set die [$block getDieArea]
 puts $handle "die [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]"
 
+# Spare cells are written with their group in place of a unit, so that both
+# modes can ring each group.
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set master [$inst getMaster]
+    set bounds "[expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+    if {[regexp {^spare_([0-9]{2})_} [$inst getName] -> group]} {
+        puts $handle "spare $bounds $group"
+        continue
+    }
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
-    set line "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+    set line "$kind $bounds"
     if {$mode eq "units"} {
         set label [name_unit [$inst getName]]
         set source name
