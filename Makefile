@@ -632,9 +632,11 @@ $(SPARE_BUILD)/3_1_global.odb: $(SPARE_BUILD)/spares.inputs
 	$(call spare_stage,spares.tcl,3_1_global)
 
 # $(call spare_rules,INPUT,STAMP,SCRIPTS,OUTPUT,LOG,EXTRA) gives the stamp and
-# the stage of one later stage, which runs the first of SCRIPTS.
+# the stage of one later stage, which runs the first of SCRIPTS. A file of
+# 2.1's folder with that script's name wraps the stage and is an input too.
 define spare_rules
-$(SPARE_BUILD)/$(2).inputs: $(SPARE_BUILD)/$(1).odb $(call compact_scripts,$(3)) $(6) $(SPARE_SETUP) FORCE
+$(SPARE_BUILD)/$(2).inputs: $(SPARE_BUILD)/$(1).odb $(call compact_scripts,$(3)) $(wildcard flow/$(SPARE_DESIGN)/$(firstword $(3))) \
+		$(6) $(SPARE_SETUP) FORCE
 	$$(stamp)
 
 $(SPARE_BUILD)/$(4).odb: $(SPARE_BUILD)/$(2).inputs

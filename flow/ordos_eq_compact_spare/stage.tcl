@@ -5,8 +5,8 @@
 
 # STAGE names a stage script as for the compact derivative, whose stage.tcl
 # runs it with the derivative's settings. spares.tcl is this folder's own
-# stage. Every stage runs on release 2.0's scripts unchanged but one, the
-# constraint check, which is set up again below each time common.tcl is read.
+# stage. Every stage runs release 2.0's scripts. The constraint check is set
+# up again below each time common.tcl is read.
 set spare_dir [file normalize [file dirname [info script]]]
 
 rename source spare_source_file
@@ -17,8 +17,13 @@ proc source {args} {
     }
 }
 
+# A file of this folder with the stage's name wraps commands of that stage,
+# and is read before the stage runs.
 if {$::env(STAGE) eq "spares.tcl"} {
     source [file join $spare_dir spares.tcl]
 } else {
+    if {[file exists [file join $spare_dir $::env(STAGE)]]} {
+        source [file join $spare_dir $::env(STAGE)]
+    }
     source [file join $spare_dir .. ordos_eq_compact stage.tcl]
 }
