@@ -1,0 +1,198 @@
+Release 2.1: spare cells
+========================
+
+Release 2.1, ``ordos_eq_compact_spare``, is release 2.0 laid out again with
+72 groups of spare cells (specification, section 20), in
+``build/compact_spare``. The spare stage (``flow/ordos_eq_compact_spare/spares.tcl``)
+reads 2.0's global placement as ``make compact`` builds it, and every later
+stage is 2.0's. Slack is at the slow corner with 5% derates and 0.21 ns of
+setup uncertainty, from each stage's own report, unless stated. The 2.0
+figures are those of run 24, whose stages up to the post-route ECO are run
+23's.
+
+1. Run 27: how sign-off counts tied-off spares
+----------------------------------------------
+
+Run 27 is a trial on a scratch copy of 2.0's global placement. The spare
+stage was run into a scratch folder, and a copy was then cut down to group
+00 (17 cells and 6 tie cells). A scratch configuration, 2.0's with
+``files.odb`` pointing at that copy, was run with ``--early`` and with
+``--only structure,equiv,rtl`` (``constrained`` and ``electrical`` need a
+routed database and are judged on 2.1's own).
+
+The first draft of the stage tied only the pins that the LEF marks as
+signals, so each register's ``CLK``, a clock pin in the LEF, was left open.
+Sign-off then reported the results below.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+         fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven":
+         spare_00_sdfrbp_1_0.CLK, spare_00_sdfrbp_1_1.CLK
+   FAIL  constrained  16 of 19 items passed
+         fail clock/func: 2 register clock pins have no clock: spare_00_sdfrbp_1_0/CLK, spare_00_sdfrbp_1_1/CLK
+         fail clock/shift: 2 register clock pins have no clock: ...
+         fail registers: 2 registers are clocked in no mode: ...
+   PASS  equiv        6 of 6 items passed
+
+The stage now ties clock pins too, 40 inputs a group. With every input tied,
+the same runs gave the results below, so the configuration of 2.1 needs no
+entry for the spares.
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed     (--early)
+   PASS  sdc          23 of 23 items passed     (--early)
+   PASS  exceptions   3 of 3 items passed       (--early)
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed, 309 s
+         note: not a full proof: 151 of 29276 compare points rest on 20000 random cycles
+
+``rtl`` rests on random cycles for the same points as on 2.0 (the
+multipliers and the twiddle table). OpenSTA's ``check_setup``, which the
+flow's placement and tree stages run and stop on, lists a register whose
+clock is tied as unclocked (``Warning: There are 144 unclocked register/latch
+pins``), also with case analysis or disabled arcs on it. The spare flow's
+constraint check (``flow/ordos_eq_compact_spare/constraints.tcl``) therefore
+leaves out exactly the lines of spare register clock pins, and the count
+line when it equals theirs, and still stops on any other line.
+
+2. Run 28: the first layout of 2.1
+----------------------------------
+
+Run 28 is ``make spare-grt`` and then ``make spare`` in the main build
+folder, at 8 threads.
+
+2.1 Spare stage and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage reported the figures below, and its table is
+``reports/spares.txt`` of the build folder.
+
+.. code-block:: text
+
+   spare group: 17 cells, 6 tie cells, 45.12 um wide in 2 rows
+   spare grid: 12 by 6 points, 193.40 by 193.41 um, 11 moved to a free row
+   spare instances: 1656 in 72 groups
+   spare register clock pins left out of check_setup: 144
+
+Detailed placement moved the spare instances by 6.9 um on average and by
+34.3 um at most (``spare_60_tielo_5``), as the legalizer seated them among
+the placed cells. The placed database is compared with run 24's below.
+
+===================================  ================  ================
+Figure                               Run 24 (2.0)      Run 28 (2.1)
+===================================  ================  ================
+Design area after placement (um2)    1,871,050 (69%)   1,895,450 (70%)
+Setup, placement, ideal clocks       -0.24 ns          -0.24 ns
+TNS, placement                       -0.30 ns          -0.31 ns
+Design area after the tree (um2)     1,928,708 (72%)   1,954,412 (73%)
+Setup after the tree                 -0.389 ns         -0.410 ns
+Decision loop after the tree         +0.241 ns         +0.124 ns
+Hold after the tree, worst corner    +0.040 ns         +0.040 ns
+===================================  ================  ================
+
+The floorplan check (``make spare-floorplan``) passed 32 of 32 items on
+2.1's global placement once its scan coverage counted the tied-off spare
+registers beside the chains (first ``FAIL scan_coverage 9114 of 9258 scan
+flops in chains``, then ``9114 of 9114 scan flops in chains, 144 tied-off
+spare registers beside them``). The spare-cell check passed all 18 items on
+the tree database, with the largest distance 208.9 um (``sg13g2_dlygate4sd3_1``
+from a cell at (21.6, 784.4) um) against the bound of 220 um.
+
+The tree stage's loop capture step put one ``sg13g2_buf_2`` in front of
+``u_gate_loop``, where run 24's put three, because the latest launch of the
+loop's other registers came 0.168 ns earlier (5.028 ns against 5.196 ns at
+the slow corner), so the loop starts the routing stages 0.12 ns lower.
+
+2.2 Global route
+~~~~~~~~~~~~~~~~
+
+The stage's first global route had no overflow, with Metal2 at 59.8% and
+Metal3 at 68.0% (run 24: 59.3% and 67.6%). Its setup repair inserted 995
+buffers and resized 826 cells (run 24: 946 and 735) and ended at -0.490 ns
+(run 24: -0.325 ns). The incremental route of the repaired nets then stopped
+the stage.
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route writes no congestion report. A scratch run of the
+same stage, which saved the repaired database and then routed it whole with
+the stage's 30 congestion iterations, had no overflow.
+
+.. code-block:: text
+
+   Metal2          212050        127458           60.11%             0 /  0 /  0
+   Metal3          371926        253695           68.21%             0 /  0 /  0
+   Total          1657824        662211           39.94%             0 /  0 /  0
+
+The spares raise Metal2 and Metal3 by about half a point, which the
+incremental route, with its few rip-up passes, did not absorb, while the
+whole route did. 2.1's global route stage therefore ends the incremental
+route with congestion allowed and routes the repaired netlist whole, and
+stops on any overflow left (``flow/ordos_eq_compact_spare/global_route.tcl``).
+The change made the stage script of 2.1's folder a stage input, so the run
+restarted from the spare stage.
+
+2.3 Global route, whole route after the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rerun repeated the spare, placement and tree stages exactly (the same
+reports), and its global route stage ended with no overflow after the whole
+route (Metal2 60.1%, Metal3 68.2%). Its figures are compared with run 24's
+below.
+
+===================================  ================  ================
+Figure, global route                 Run 24 (2.0)      Run 28 (2.1)
+===================================  ================  ================
+Setup before the repair              -0.788 ns         -0.824 ns
+Setup after the setup repair         -0.325 ns         -0.490 ns
+Setup at the end of the stage        -0.506 ns         -0.651 ns
+TNS at the end of the stage          -15.43 ns         -18.95 ns
+Hold, worst corner                   +0.021 ns         -0.072 ns (slow)
+Decision loop                        +0.11 ns          +0.043 ns
+Design area (um2)                    1,943,120 (73%)   1,969,167 (73%)
+Metal2 / Metal3 usage                59.3% / 67.6%     60.1% / 68.2%
+Overflow                             0                 0
+===================================  ================  ================
+
+Setup is 0.145 ns behind run 24's, with the same worst paths in the spectral
+unit's multiplier, and the loop starts lower because of the tree stage's one
+capture buffer. Two nets exceed the fanout limit after the setup repair
+(``place38987`` and ``u_buf.b_rdata[29]``, 14 pins each), which the ECO
+stage's electrical repair is left to mend. The routing demand of the two
+global routes, in tiles of 20 um outside the macros, is listed below
+(``scripts/route_demand.py``, guide length times track pitch over tile area,
+single-gcell stubs left out).
+
+===========  ==========  ==========  ==========  ==========
+Percentile   Metal2 2.0  Metal2 2.1  Metal3 2.0  Metal3 2.1
+===========  ==========  ==========  ==========  ==========
+50           0.186       0.188       0.341       0.344
+90           0.246       0.247       0.415       0.417
+99           0.287       0.288       0.451       0.453
+max          0.330       0.326       0.479       0.479
+===========  ==========  ==========  ==========  ==========
+
+Tiles within 15 um of a group gain 0.030 on Metal2 and 0.036 on Metal3, and
+tiles beyond 60 um gain 0.0005. The hot spots stay where 2.0 has them, in
+the DFE's band 100 to 400 um above ``u_buf`` and ``u_spec`` and in the split
+unit near (1,900, 450) um, a median of about 75 um from a group, and only one
+of the 20 hottest tiles lies at a group (group 10 above ``u_dly64``). The
+largest rises are at the groups under the pin edges of ``u_coef`` and
+``u_win`` (Metal3 0.16 to 0.40), still under the 99th percentile. Detailed
+routing was started on this database.
+
+.. figure:: compact_28_grt.png
+
+   Run 28 after global routing, cells coloured by unit and the spare groups
+   ringed.
+
+.. figure:: compact_28_demand.png
+
+   Run 28's routing demand on Metal2 and Metal3, with the spare groups as
+   rings and the ten hottest tiles of each layer boxed
+   (``compact_24_demand.png`` is run 24's on the same scale).
