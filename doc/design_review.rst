@@ -587,3 +587,72 @@ slow-corner SPEF. The findings are listed in the following table.
        corner, and the sizing stage is the fallback.
      - First tree database: power at the typical corner with the workload's
        activity, tree and gates at most 17.3 mW.
+
+8. Spare Cells
+==============
+
+The spare-cell plan of release 2.1 (specification, section 20) was reviewed
+before the first placement against the records of release 2.0, the sign-off
+command's rules and the kit's Liberty. Found sound were the group's area by
+the Liberty, its leakage of about 4 nW, the antenna protection of the tie
+outputs, a spare register held at 0 with every input low, fill under the
+placement's keep-outs, the ``spare`` prefix, which matches nothing in the
+design, and spares inside the decision loop's region, which is removed
+after global placement. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first draft added the spares by an ECO stage on release 2.0's
+       final database, with goals 6 ps under 2.0's setup and hold and
+       clock-pin slew held at 150 ps against 147.6 ps. The router moves
+       neighbouring wires and clock trunks whatever their wire type, so a
+       detour of 5 to 9 um on the leaf of the worst clock pin (3.1 ps per fF
+       on ``sg13g2_buf_2``, about 0.17 fF per um) takes it past 150 ps, and
+       1.4 fF on the worst setup path takes a size-1 driver past the setup
+       goal. No keep of the sign-off command holds wires.
+     - High
+     - Release 2.1 is built again through the derivative's flow from 2.0's
+       global placement, with the spares created before detailed placement,
+       so no wire of 2.0 is held and 2.0's goals (setup 0.025 ns, hold
+       0.04 ns) apply to a new closure.
+     - Sign-off goals of ``ordos_eq_compact_spare``; the own checks on 2.1's
+       final database.
+   * - S2
+     - Sign-off reads clock slew at the typical corner only (94.66 ps on
+       2.0, against 147.6 ps at the slow corner) and gives no decision-loop
+       figure, so a loop goal could not run and a slew goal would pass with
+       the slow corner unchecked.
+     - Medium
+     - Setup, hold and power are sign-off goals. The loop (at least
+       +0.20 ns slow, positive at every corner) and clock-pin slew (150 ps
+       at every pin, corner and mode) are own checks on 2.1's final
+       database.
+     - ``make spare-checks``: decision loop and clock-pin slew.
+   * - S3
+     - A group has 40 tied inputs (5 on each ``sg13g2_sdfrbp_1``), so the
+       draft's three tie cells drove at least 14 pins each, against the
+       Liberty's default maximum fanout of 8 and the constraints' 8.
+     - Medium
+     - Six tie cells a group, each of at most 7 pins and laid out just
+       ahead of the first cell it ties. The flow's tie repair runs at the
+       floorplan stage only, and the tie cells and nets are dont_touch, so
+       no later step splits them.
+     - Sign-off's electrical check; the spare-cell check's count of pins on
+       each tie net.
+   * - S4
+     - Grid points on a macro or halo were dropped. ``u_dly128`` is 64 um
+       tall, so its points vanish and a cell south of its halo, at
+       (800, 1,083) um, is 283 um from a group. No offset of a 200 um grid
+       gets under 240 um.
+     - Low
+     - A point without a free row span under it moves to the nearest span
+       that holds a group, which moved 11 of the 72 points.
+     - The spare-cell check's largest distance on 2.1's final database.

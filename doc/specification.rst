@@ -1034,8 +1034,12 @@ clock's leaves. In release 1.0 it was clocked at 0.94 ns and the sequencer's
 counters at 3.83 ns. With buf_8 upper levels each level is slower, and the gap
 is expected at 3.0 to 3.4 ns. In 1.1's logic the gate's enable comes from
 ``step_gate_q`` beside the gate, clocked with the counters (1.1: +3.431 ns on
-that path), so the gap costs the enable path no more than about 0.5 ns, and
-the step-path check holds every step path to at least 1.0 ns.
+that path), so the gap costs the enable path no more than about 0.5 ns. The
+step-path check holds the paths out of the step registers, into the engine
+gate's enable and the delay memories' ``A_MEN``, to at least 1.0 ns of setup
+slack at the slow corner. The paths into the step registers come from the
+sequencer's counters and are held to 0 ns, as any other path (run 24:
++0.803 ns). Hold is held to 0 ns at every corner on both.
 
 19.8 Closure plan
 -----------------
@@ -1091,3 +1095,163 @@ Both post-route      while the setup repair runs, the decision copies' clock
                      is repaired to its own check's bound
 ===================  =========================================================
 
+
+20. Spare Cells (Release 2.1)
+=============================
+
+Release 2.1, ``ordos_eq_compact_spare``, is release 2.0 laid out again with
+groups of spare cells, so that a late functional fix can be made in the
+metal and via layers only once the next chip's base layers are ordered. Its
+logic, ports, pins and pin order, slot, floorplan, macros, grid, clocks,
+modes and constraints are those of release 2.0 (section 19), and it is held
+to the same limits. The spare stage starts from 2.0's global placement,
+whose stages 2.1 shares, and places the groups before detailed placement,
+which legalizes them with the rest. Every later stage is 2.0's. Release 2.0
+stays buildable and unchanged, its stage inputs included.
+
+20.1 Group contents
+-------------------
+
+A group holds the 17 cells listed below, chosen for the changes that a late
+fix needs: a register with reset and scan, a clock or data buffer, a hold
+delay, and gates from which any small function can be built.
+
+==========================  =====  ==========  ===================================
+Cell                        Count  Area (um2)  Use
+==========================  =====  ==========  ===================================
+``sg13g2_sdfrbp_1``         2      137.89      register with reset, scan if needed
+``sg13g2_mux2_1``           2      36.29       select, enable, register feedback
+``sg13g2_nand2_1``          3      21.77       any function
+``sg13g2_nor2_1``           3      21.77       any function
+``sg13g2_a21oi_1``          1      9.07        compound term
+``sg13g2_o21ai_1``          1      9.07        compound term
+``sg13g2_xor2_1``           1      14.52       compare, parity
+``sg13g2_inv_2``            2      14.52       polarity
+``sg13g2_buf_4``            1      14.52       long wire, new clock leaf
+``sg13g2_dlygate4sd3_1``    1      16.33       hold
+``sg13g2_tielo``            6      43.55       ties of the inputs above
+Group                       23     339.29
+==========================  =====  ==========  ===================================
+
+Every instance is named ``spare_<group>_<cell>_<n>`` and every tie net
+``spare_<group>_tie_<n>``, with the group as two digits from 00 and the cell
+as its master's name without ``sg13g2_`` (``spare_07_nand2_1_2``,
+``spare_07_tie_3``). The cells stand in two rows of about 45 um, each tie cell
+just ahead of the first cell it ties.
+
+20.2 Ties
+---------
+
+Every input of a spare, clock pins included, is tied low through a tie cell of
+its group, and never left open or joined to a rail. A group has 40 such
+inputs, 5 on each register, 3 on each multiplexer, ``a21oi`` and ``o21ai``,
+2 on each two-input gate and 1 on each inverter, buffer and delay cell. A tie
+cell drives at most 7 of them, under the kit's and the constraints' fanout
+limit of 8, so a group has 6 tie cells with 7, 7, 7, 7, 7 and 5 pins. A spare
+register thus has its clock, data, scan data, scan enable and reset low, and
+is held in reset with its output at 0. It is on no scan chain and no clock
+net. Every output stays open. The gates, buffers and tie cells and the tie
+nets are dont_touch, so that no repair removes, resizes or splits them. The
+registers are not, because a dont_touch register stops the tree builder. The
+flow's tie repair runs at the floorplan stage only, before the spares exist.
+
+20.3 Grid
+---------
+
+The core of 2,320.80 by 1,160.46 um is divided into 12 by 6 cells of 193.40
+by 193.41 um, the fewest of at most 200 um on a side, and a group is placed
+at the centre of each. Rows are cut around every macro and its halo, so a
+point counts as free where two stacked row segments, outside every macro
+channel's blockage, hold the group's width. A point without such a span
+moves to the nearest one (Manhattan) instead of being dropped, because
+dropping the points on ``u_dly128``, which is only 64 um tall, would leave
+cells south of it about 280 um from a group. The moved points are listed
+below.
+
+=============  ============  ===================  ====================================
+Groups         Point y (um)  Group centre y (um)  Cause
+=============  ============  ===================  ====================================
+02 to 05       104.27        158.76               ``u_buf`` and ``u_spec`` with halos
+06 and 07      104.27        143.64               ``u_spec`` and ``u_dly64`` with halos
+60 and 61      1,071.32      1,031.94             ``u_win`` with its halo
+69 to 71       1,071.32      1,031.94             ``u_coef`` with its halo
+=============  ============  ===================  ====================================
+
+Each moved group keeps its point's x. The groups under ``u_dly128`` (62 to
+68) fit below its halo and stay at their points.
+
+20.4 Count, area and density
+----------------------------
+
+The 72 groups hold 1,224 spare cells and 432 tie cells, 1,656 instances of
+24,429 um2, which is 1.08% of the 2,271,197 um2 of rows outside the macros
+and halos. The density by region with the spares is listed below, from the
+expected cell areas of section 19.6.
+
+====================================  ======  ============  ==========
+Region                                Groups  Spares (um2)  Density
+====================================  ======  ============  ==========
+Decision loop region                  10      3,393         about 71%
+Rest of the core                      62      21,036        about 70%
+Whole core outside the halos          72      24,429        70% to 72%
+====================================  ======  ============  ==========
+
+The decision loop's region guides the wire-length placement only and is
+removed before the spares are placed, so its groups stand among the loop's
+cells as any other cell does.
+
+20.5 Reach
+----------
+
+A cell inside a grid cell lies at most half a cell's width and height from
+the centre (193.4 um Manhattan), and a group's cells lie up to half its width
+(22.6 um) and one row (3.8 um) from that centre. Every standard cell must
+therefore stand within 220 um (Manhattan) of a spare of each kind. The
+moved groups stand at most 55 um from their points, inside cells that the
+macros already cut short, so the bound holds for them too. The spare-cell
+check measures the largest distance on the final database.
+
+20.6 Sign-off and checks
+------------------------
+
+Because the layout is built anew, its timing is a new closure, and 2.0's
+goals apply as sign-off goals: setup at least +0.025 ns at the slow corner,
+hold at least +0.04 ns, and power at most 102.0 mW and the slot from the
+lock. The decision loop and clock-pin slew have no sign-off figure at the
+slow corner, so own checks hold them on 2.1's final database: the loop at
+least +0.20 ns at the slow corner and positive at every corner, and clock-pin
+slew at most 150 ps at every pin of the tree at every corner and mode.
+
+Sign-off needs no entry for the spares. A scratch copy of 2.0's global
+placement with one group (run 27) passed ``structure``, ``equiv``, ``rtl`` and
+the early run's ``constrained`` with every input tied. With the registers'
+clock pins left open, ``structure`` reported them undriven and
+``constrained`` as registers clocked in no mode. OpenSTA's ``check_setup``
+lists a register with a tied clock as unclocked, so the flow's own
+constraint check of 2.1 leaves out exactly the 144 spare clock pins and
+still stops on any other line.
+
+The spare-cell check (``make check-spares``) reads the final database and
+holds the count of each kind in each group against section 20.1, the ties of
+section 20.2 (every input on its group's tie net, at most 8 pins a tie net,
+outputs open, no spare pin on a net of the design, no spare in the scan
+chain report, dont_touch as planned) and the reach of section 20.5.
+
+20.7 Metal-only change
+----------------------
+
+A late fix takes the cells it needs from the nearest group in the spare-cell
+table of the hand-off views. On the final database, an input taken into use
+is disconnected from its tie net and connected to its new net, and the
+spare's output to its loads. Inputs left unused stay on their tie nets, and a
+tie cell that loses all its pins stays in place. The touched nets are
+routed again incrementally, with the wires of every other net kept
+(``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+touched net, ``global_route -end_incremental``, ``detailed_route``), and
+the base layers must then be unchanged, which sign-off's ``frozen`` check
+with ``keep = ["base_layers"]`` and ``except = ["spare*"]`` proves. A spare
+register taken into use needs its clock from the nearest leaf of its clock
+tree, through the group's ``sg13g2_buf_4`` where the wire is long, its reset
+from the core reset, and, if it must be scanned, a place in a chain next to a
+flop of the same clock. The delay cell mends hold on a new path. The fix is
+signed off as a new ECO level against 2.1's final database.

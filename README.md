@@ -77,10 +77,11 @@ worst corner for hold and the typical corner for power.
 
 The test command is `make ci`. It runs the sign-off command's function checks
 (lock, design, bench, coverage and mutants) on release 1.0, the lock and
-design checks of ECO 1, ECO 2 and release 2.0, the project's four-state reset
-check, the flows of release 1.0 and of release 2.0 through global placement
-side by side, the early sign-off run and the floorplan check on each placed
-database, and ends with a line `N passed, M failed`. `.ci/run` calls it.
+design checks of ECO 1, ECO 2 and releases 2.0 and 2.1, the project's
+four-state reset check, the flows of release 1.0 and of release 2.0 through
+global placement side by side, 2.1's spare stage on 2.0's global placement,
+the early sign-off run and the floorplan check on each placed database, and
+ends with a line `N passed, M failed`. `.ci/run` calls it.
 Routing, the tree, the repair stages and the whole sign-off are left out of CI
 for their run time (several hours); `make signoff` runs them.
 
@@ -89,8 +90,8 @@ for their run time (several hours); `make signoff` runs them.
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis, floorplan, grid, scan, placement under `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS |
-| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode at each corner and the pin plan under `build/flow/views/`, and those of ECO 1, ECO 2 and release 2.0 under `build/eco1/views/`, `build/eco2/views/` and `build/compact/views/` |
-| `make signoff` | every stage from a clean build, both ECOs and release 2.0 included, then `signoff run` and the project's own checks on release 1.0, on ECO 1, on ECO 2 and on release 2.0 (`SIGNOFF_FLAGS=--record` writes each configuration's figures into `runs/signoff.csv`) |
+| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode at each corner and the pin plan under `build/flow/views/`, and those of ECO 1, ECO 2 and releases 2.0 and 2.1 under `build/eco1/views/`, `build/eco2/views/`, `build/compact/views/` and `build/compact_spare/views/` |
+| `make signoff` | every stage from a clean build, both ECOs and releases 2.0 and 2.1 included, then `signoff run` and the project's own checks on release 1.0, on ECO 1, on ECO 2 and on releases 2.0 and 2.1 (`SIGNOFF_FLAGS=--record` writes each configuration's figures into `runs/signoff.csv`) |
 | `make eco` | ECO 1 under `build/eco1/`: patched RTL copy, its synthesis, the ECO stage, last repair and final stages, GDS |
 | `make eco-signoff` | views of ECO 1, `signoff run signoff/ordos_eq_eco1.toml`, the patched unit benches (`make eco-unit`) and the own checks with the step paths (`make eco-checks`) |
 | `make eco2` | ECO 2 under `build/eco2/`: clock-tree sizing, routing of the changed nets and the margin stage's two rounds on 1.1's final database, then 1.1's last repair and final stages, GDS |
@@ -102,6 +103,11 @@ for their run time (several hours); `make signoff` runs them.
 | `make compact-signoff` | `make compact-views`, then `make compact-judge` |
 | `make compact-judge` | `signoff run signoff/ordos_eq_compact.toml` and the own checks (`make compact-checks`) on the built layout |
 | `make compact-checks` | the own checks of ECO 1 with the step paths, a decision-loop bound of 0.20 ns and the clock-pin slew at every corner and mode on `build/compact/6_final.odb`, and the derivative's floorplan check on its global placement |
+| `make spare` | release 2.1 under `build/compact_spare/`: the spare stage on release 2.0's global placement, then 2.0's later stages, GDS |
+| `make spare-floorplan`, `make spare-early` | the derivative's floorplan check and the early sign-off run on 2.1's global placement |
+| `make spare-views` | the hand-off views of 2.1, with the scan chains traced in the final netlist and the spare-cell table |
+| `make spare-signoff` | `make spare-views`, then `signoff run signoff/ordos_eq_compact_spare.toml` and the own checks of 2.0 with the spare-cell check (`make spare-checks`) |
+| `make check-spares SPARES_DB=...` | the spare-cell check: count by kind in each group, ties, isolation from the design, scan chains, dont_touch and the reach of every cell to a spare of each kind (220 um) |
 | `make power-split` | release 1.1's power by kind, unit and component from a sign-off power table (`POWER_DB`, `POWER_RECORD` for another run) |
 | `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
 | `$PYTHON_EXE scripts/compare_gds.py A.gds B.gds` | whether two GDS files hold the same layout (klayout's `LayoutDiff`; `--self-test A.gds` shows it reading a moved shape) |
@@ -129,7 +135,7 @@ link to a cache folder.
 
 | Document | Content |
 | --- | --- |
-| `doc/specification.rst` | data path, arithmetic, DFE, training, start-up, size, floorplan and clocking, and the plan of release 2.0 (section 19) |
+| `doc/specification.rst` | data path, arithmetic, DFE, training, start-up, size, floorplan and clocking, and the plans of releases 2.0 (section 19) and 2.1 (section 20) |
 | `doc/schedule.rst` | the cycle-exact period, memory maps, anchoring and beat tolerance |
 | `doc/interface.rst` | ports, streams, register ring, registers, crossings, resets and collisions |
 | `doc/integration.rst` | pin plan, clocks, budgets, supplies and hand-off views |
@@ -150,7 +156,8 @@ link to a cache folder.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library and the stage scripts of `ordos_eq` |
 | `flow/ordos_eq_compact/` | the derivative's own stage scripts and settings, which `stage.tcl` reads in place of the 1.x files of the same name |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2 and release 2.0, and the locked limits of 1.x and of release 2.0 |
+| `flow/ordos_eq_compact_spare/` | release 2.1's spare stage and settings, and the wrappers of 2.0's stages |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2 and releases 2.0 and 2.1, and the locked limits of 1.x and of release 2.0 |
 | `eco/` | patches of ECO 1 to copies of the RTL and the unit benches, and the swap lists of the power what-ifs |
 | `runs/` | run table, run records and layout pictures |
 
