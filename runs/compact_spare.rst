@@ -196,3 +196,72 @@ routing was started on this database.
    Run 28's routing demand on Metal2 and Metal3, with the spare groups as
    rings and the ten hottest tiles of each layer boxed
    (``compact_24_demand.png`` is run 24's on the same scale).
+
+2.4 Detailed route
+~~~~~~~~~~~~~~~~~~
+
+The router's markers fell as in run 24's route (22,514, 5,146 and 4,410 in
+the first three passes, against 22,201, 5,099 and 4,519) and ended at none,
+with the antenna rounds clean. The routed database is compared with run 24's
+below, from the stage's reports.
+
+===================================  ================  ================
+Figure, routed                       Run 24 (2.0)      Run 28 (2.1)
+===================================  ================  ================
+Setup, slow                          -0.871 ns         -0.859 ns
+TNS                                  -19.93 ns         -9.95 ns
+Hold, slow / fast                    -0.250 / -0.105   -0.393 / -0.138
+Decision loop, slow                  +0.102 ns         -0.084 ns
+Design area (um2)                    1,943,190         1,969,232
+Router markers                       0                 0
+===================================  ================  ================
+
+2.5 Post-route ECO
+~~~~~~~~~~~~~~~~~~
+
+2.0's one round of repair and whole reroute left the figures below, from
+the round's corner report (run 24's from its own round).
+
+===================================  ================  ================
+Figure, after the ECO round          Run 24 (2.0)      Run 28 (2.1)
+===================================  ================  ================
+Setup, slow                          -1.059 ns         -0.709 ns
+Hold, worst corner                   +0.006 ns         +0.001 ns
+Decision loop, slow                  +0.296 ns         +0.185 ns
+===================================  ================  ================
+
+2.6 Last repair, first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.0's last repair stage ran its first round from -0.709 ns to -0.584 ns
+(hold +0.029 ns, loop +0.122 ns), where run 24's first round reached
+-0.033 ns from -1.059 ns. The worst paths after the round run inside DFE tap
+15, from ``update_q[0]`` under ``u_gate_update`` to ``coef_acc_q[7]`` and
+``coef_acc_q[5]`` under ``u_gate_coef``, read in a session on the round's
+database with its extraction:
+
+.. code-block:: text
+
+   5.15 ^ u_dfe.g_tap[15].u_tap.update_q[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   6.21 ^ hold45133/X (sg13g2_dlygate4sd3_1)          0.70
+  11.27 ^ hold45006/X (sg13g2_dlygate4sd3_1)          0.63
+  12.33 ^ u_dfe.g_tap[15].u_tap.coef_acc_q[7]$_DFF_PN0_/D
+          skew1_buf_6, skew1_buf_7, skew1_buf_8 in front of u_dfe.u_gate_coef.u_cell
+         -0.58   slack (VIOLATED)
+
+The round's useful-skew step had taken the failing enable of
+``u_gate_coef`` (-0.507 ns at the round's start) for a capture register and
+put three ``sg13g2_buf_2`` in front of the gate's clock pin (``skew 1:
+u_dfe.u_gate_coef.u_cell setup -0.243, launch 1000000000.000, hold 1.097
+ns``), since a gate launches no timed path and its own hold paths had slack.
+That delays every register under the gate, and the round's hold repair then
+put delay cells on the paths into them, two of them on this 7 ns path,
+which no later round can take out (the rounds do not remove buffers). The
+second round started from -0.576 ns and was stopped.
+
+2.1's last repair therefore leaves clock gates out of the useful skew
+(``flow/ordos_eq_compact_spare/eco_fix.tcl``, which patches the step's test
+for a clock pin with a test for a gate's output and stops if that test is
+not found; seen to stop on a copy of the step with the test changed), and
+its rounds run through 2.1's stage so that the patch applies in each
+round's session. The stage ran again from the ECO's database.
