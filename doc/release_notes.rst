@@ -108,7 +108,7 @@ Release 1.0 contains the items listed below.
 - The specification, schedule, interface, integration notes and design
   review (``doc/``), and the run records with the layout pictures (``runs/``).
 
-The known weaknesses of 1.0 are listed in section 5. They are the thin setup
+The known weaknesses of 1.0 are listed in section 6. They are the thin setup
 margin at the slow corner, the decision loop's registers spread over four
 leaf nets of the tree, the engine's ``step`` enable that relies on the tree
 stage's repair, two surviving mutants that cannot reach an output, and
@@ -188,7 +188,7 @@ Integration Notes, section 10). No pin, outline or constraint moves, the
 functional port arcs stay within 0.001 ns and the scan port arcs within
 0.016 ns, and two scan chains are one or two flops longer.
 
-The known weaknesses of 1.1 are those of 1.0 in section 5 without the step
+The known weaknesses of 1.1 are those of 1.0 in section 6 without the step
 enable, and these others. The setup margin is still thin (+0.052 ns), the
 hold slack into ``u_dly64``'s enables is 0.083 ns at the fast corner, the
 register beside ``u_dly64`` hangs on a new leaf buffer, the ECO's stage and
@@ -410,12 +410,63 @@ Cells (sign-off's logic count)     95,341                  95,157
 Cycles per block                   1,664                   1,664
 =================================  ======================  =======================================================
 
-5. Known weaknesses
+5. Release 2.1
+==============
+
+Release 2.1, ``ordos_eq_compact_spare``, is release 2.0 laid out again with
+72 groups of spare cells, so that a late functional fix can be made in the
+metal and via layers only once the next chip's base layers are ordered. Its
+plan is section 20 of the Ordos-EQ Specification, and its runs are recorded
+in ``runs/compact_spare.rst``. Logic, slot, floorplan, pins, grid, clocks,
+modes, constraints and limits are release 2.0's. Each group holds two
+``sg13g2_sdfrbp_1``, two ``sg13g2_mux2_1``, three each of ``sg13g2_nand2_1``
+and ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, two
+``sg13g2_inv_2`` and six ``sg13g2_tielo``, 339 um2 in all, with every input
+tied low and every output open.
+
+The spare stage reads 2.0's global placement as ``make compact`` builds it,
+places a group at the centre of each of 12 by 6 cells of 193.4 um, moves the
+11 points that fall on a macro or halo to the nearest free rows, and leaves
+the legalization to the placement stage. Run 27 showed on a scratch copy
+with one group that sign-off needs no entry for the spares once every input
+is tied, and that an open clock pin fails ``structure`` and ``constrained``.
+Run 28 placed and built the tree within 0.02 ns of run 24. Its global route
+stage then stopped on its incremental route of the repaired nets
+(``GRT-0116``), where a whole route of the same netlist had no overflow, so
+2.1's global route stage routes the repaired netlist whole. The spares add
+routing demand only beside their groups (run record, section 2.3).
+
+Run 28's first last-repair attempt showed that 2.0's useful-skew step takes
+a failing clock-gate enable for a capture register: it buffered
+``u_gate_coef``'s clock, the hold repair put delay cells on paths into the
+gate's registers, and a tap's path missed by 0.58 ns through two of them.
+2.1's last repair leaves clock gates out of that step (run record, section
+2.6). 2.0's stage has the same test, but its rounds in run 24 skewed no gate.
+
+6. Known weaknesses
 ===================
 
 The list below holds what the checks showed or left out. No item of the 1.x
 releases is pending, since ``signoff/pending`` was removed once run 18 met
 ECO 2's goals.
+
+- Release 2.1's flow passes the tied-off spare registers in its own
+  constraint check by name: ``check_setup`` lines of the form
+  ``spare_NN_sdfrbp_1_N/CLK`` are left out, and the count line only when it
+  equals theirs. The prefix matches nothing in the design, and the spare-cell
+  check holds every spare register's clock to a tie net of its group, but a
+  register of the design named so would be passed too.
+- 2.1's global route stage replaces 2.0's incremental route after the repair
+  with a whole route, because the incremental route ended with congestion
+  on run 28. The incremental route writes no congestion report, so where it
+  failed was not seen; the whole route of the same netlist had no overflow.
+- 2.0's last repair stage takes a failing clock-gate enable for a capture
+  register in its useful-skew step, which delays the gate's whole subtree.
+  Its rounds in run 24 skewed no gate, and 2.1's stage leaves gates out.
+- The spare groups' reach is held to 220 um, the bound that the 193.4 um grid
+  and the group's width give, against the plan's figure of about 200 um;
+  the tree database of run 28 measured 208.9 um at worst.
 
 - Until ca6478b the derivative's floorplan check read the starting
   utilization from 1.x's floorplan report, so in the build folder of runs

@@ -265,3 +265,32 @@ for a clock pin with a test for a gate's output and stops if that test is
 not found; seen to stop on a copy of the step with the test changed), and
 its rounds run through 2.1's stage so that the patch applies in each
 round's session. The stage ran again from the ECO's database.
+
+2.7 Last repair, second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With clock gates left out of the useful skew, the first round reached
+-0.224 ns, with hold at +0.045 ns and the loop at +0.360 ns, and the second
+-0.225 ns (``goals missed: setup -0.2249 ns (goal 0.030), hold 0.0509 ns
+(goal 0.045), loop 0.3636 ns (bound 0.20)``). The paths left are the
+spectral multiplier's, as in run 24's rounds: 35 gates of size 1 and 2 and
+no long wire, from ``operand_b_im_q[4]`` (clocked at 5.65 ns) to
+``ii_low_q[25]`` (clocked at 5.08 ns), -0.22 ns. The second round's skew
+step put no buffer in front of any of its 7 candidates (``skew round 2: 0
+buffers in front of 7 registers' clock pins``). Read on the round's
+database, the three worst product registers launch paths with 3.98 to
+4.20 ns of setup slack, but the hop into their scan input from the previous
+flop of their chain has 0.114 to 0.153 ns of hold at the fast corner, under
+the step's hold margin and guard of 0.18 ns, which the step reads on every
+input.
+
+.. code-block:: text
+
+   ii_low_q[25]  launch slack 4.195   hold fast 0.153 from old_2_re_q[19]/Q to ii_low_q[25]/SCD
+   ii_high_q[27] launch slack 4.205   hold fast 0.115 from coef_update_word[4]/Q to ii_high_q[27]/SCD
+   ii_low_q[26]  launch slack 3.980   hold fast 0.114 from old_1_im_q[1]/Q to ii_low_q[26]/SCD
+
+2.1's skew test therefore reads hold on the functional inputs only, and the
+round's hold repair, which runs after the skew in every round, mends the
+scan hop, which has the whole period of setup to spare. The second round
+was stopped and the stage ran again from the ECO's database.
