@@ -443,6 +443,13 @@ a failing clock-gate enable for a capture register: it buffered
 gate's registers, and a tap's path missed by 0.58 ns through two of them.
 2.1's last repair leaves clock gates out of that step (run record, section
 2.6). 2.0's stage has the same test, but its rounds in run 24 skewed no gate.
+The second attempt stalled at -0.225 ns because the same step reads hold on
+a register's scan input, where the hop from the chain's previous flop had
+0.11 to 0.15 ns at the fast corner, so the spectral multiplier's product
+registers got no skew although they launch paths with 4 ns to spare. 2.1's
+step reads hold on the functional inputs only and leaves the scan hop to
+the round's hold repair (section 2.7). The third attempt runs the stage so
+changed, and 2.1's final stage, views, sign-off and release run follow it.
 
 6. Known weaknesses
 ===================
@@ -461,6 +468,9 @@ ECO 2's goals.
   with a whole route, because the incremental route ended with congestion
   on run 28. The incremental route writes no congestion report, so where it
   failed was not seen; the whole route of the same netlist had no overflow.
+- 2.1's useful-skew step no longer guards the hold of a register's scan
+  input, so a skewed register's scan hop is left to the round's hold repair
+  and, in the shift mode, to sign-off's hold check.
 - 2.0's last repair stage takes a failing clock-gate enable for a capture
   register in its useful-skew step, which delays the gate's whole subtree.
   Its rounds in run 24 skewed no gate, and 2.1's stage leaves gates out.

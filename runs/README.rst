@@ -43,6 +43,15 @@ through ``make compact`` and ``make compact-signoff SIGNOFF_FLAGS=--record``
 (``compact.rst``, section 5.3); its stage databases equal run 24's, and its
 row is sign-off's. Run 26 is the same in one ``make compact-signoff
 SIGNOFF_FLAGS=--record`` on ca6478b from an empty build folder (section 5.4).
+Run 27 is release 2.1's spare stage on a scratch copy of run 24's global
+placement, with sign-off's logic and early checks on a copy with one group;
+its row is the stage's report with all 72 groups. Run 28 is release 2.1,
+``make spare-grt`` and then ``make spare`` in the main build folder; its
+global route stage ran twice (the first stopped on its incremental route),
+and its last repair stage three times: row ``fix (1) a`` is the first
+attempt's first round, ``fix (2) b`` the second attempt's second round, and
+the third attempt is the stage as committed (``compact_spare.rst``,
+sections 2.6 to 2.8).
 
 The runs are listed below.
 
@@ -82,4 +91,12 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 24   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
 25   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
 26   compact.rst            sign-off   +0.051    0.00      +0.061     0         0    1,952,723   +0.34 ns
+27   compact_spare.rst      global     -0.77     -13.79    --         --        --   1,894,196   --
+28   compact_spare.rst      placement  -0.24     -0.31     --         --        --   1,895,450   +0.32 ns
+28   compact_spare.rst      tree       -0.410    -1.02     +0.040     --        --   1,954,412   +0.12 ns
+28   compact_spare.rst      grt        -0.651    -18.95    -0.072     0         --   1,969,167   +0.04 ns
+28   compact_spare.rst      route      -0.859    -9.95     -0.393     0         0    1,969,232   -0.08 ns
+28   compact_spare.rst      eco (1)    -0.709    -5.47     +0.001     0         0    1,972,683   +0.19 ns
+28   compact_spare.rst      fix (1) a  -0.584    -7.10     +0.029     0         0    1,983,327   +0.12 ns
+28   compact_spare.rst      fix (2) b  -0.225    -0.58     +0.051     0         0    1,977,540   +0.36 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -27,8 +27,14 @@ SIGNOFF_FLAGS=--record` on ca6478b from an empty build folder, rebuilt 2.0:
 every stage database equals run 24's, sign-off gave `SIGNOFF PASS
 ordos_eq_compact: 29 passed` with the same figures, and every own check
 passed (`runs/compact.rst`, sections 5.3 and 5.4).
+Release 2.1, `ordos_eq_compact_spare`, is release 2.0 laid out again with 72
+groups of spare cells for metal-only changes (specification, section 20).
+Its layout, run 28, is placed and routed with no marker, and its last repair
+stage runs again after two changes to 2.0's useful-skew step that its
+earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 and 2.7).
+2.1 is not signed off yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
-for the top level in `doc/integration.rst`, section 12.
+for the top level in `doc/integration.rst`, sections 12 and 13.
 
 ## Targets and results
 
@@ -140,7 +146,7 @@ link to a cache folder.
 | `doc/interface.rst` | ports, streams, register ring, registers, crossings, resets and collisions |
 | `doc/integration.rst` | pin plan, clocks, budgets, supplies and hand-off views |
 | `doc/design_review.rst` | review findings of the plan with their fixes and covering tests |
-| `doc/release_notes.rst` | releases 1.0 to 2.0, their figures against each other, and the known weaknesses |
+| `doc/release_notes.rst` | releases 1.0 to 2.1, their figures against each other, and the known weaknesses |
 | `runs/README.rst` | table of implementation runs and their records |
 
 ## Layout of the repository
@@ -163,8 +169,10 @@ link to a cache folder.
 
 ## Open
 
+Release 2.1's last repair, final stage, views, sign-off with `--record`,
+own checks, release run and its build from an empty build folder are open.
 No item of any release is pending. The known weaknesses are listed in
-`doc/release_notes.rst`, section 5; for release 2.0 the closest margins are
+`doc/release_notes.rst`, section 6; for release 2.0 the closest margins are
 the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
 (+0.051 ns) and hold (+0.061 ns), and its last repair stage moves chain heads
 and builds one clock branch by hand, which the scan stage's chain report
