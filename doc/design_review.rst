@@ -656,3 +656,25 @@ after global placement. The findings are listed in the following table.
      - A point without a free row span under it moves to the nearest span
        that holds a group, which moved 11 of the 72 points.
      - The spare-cell check's largest distance on 2.1's final database.
+   * - T1
+     - Run 27, a scratch copy of 2.0's global placement with one group: the
+       first draft of the spare stage tied only the pins that the LEF marks
+       as signals, so each register's ``CLK``, marked as a clock pin, was
+       open. Sign-off's ``structure`` reported both clock pins undriven and
+       ``constrained`` two registers clocked in no mode.
+     - Medium
+     - The stage ties clock pins too, 40 inputs a group. With every input
+       tied, ``structure``, ``equiv``, ``rtl`` and the early run's
+       ``constrained`` passed, and the configuration needs no entry for the
+       spares.
+     - Run 27's second trial; the spare-cell check's ties item on 2.1's
+       databases.
+   * - T2
+     - OpenSTA's ``check_setup``, on which the flow's placement and tree
+       stages stop, lists a register with a tied clock as unclocked, also
+       under case analysis or with its arcs disabled.
+     - Low
+     - 2.1's constraint check leaves out exactly the spare registers' clock
+       pins and a count line equal to theirs, and stops on any other line.
+     - Runs 27 and 28: the spare, placement and tree stages passed with 144
+       pins left out.
