@@ -294,3 +294,18 @@ input.
 round's hold repair, which runs after the skew in every round, mends the
 scan hop, which has the whole period of setup to spare. The second round
 was stopped and the stage ran again from the ECO's database.
+
+2.8 Last repair, third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the skew step's hold test on the functional inputs, the first round
+put 62 buffers in front of 38 registers' clock pins (40 in the second
+attempt) and ended at the figures below.
+
+.. code-block:: text
+
+   round 1: goals missed: setup 0.0051 ns (goal 0.030), hold 0.0465 ns (goal 0.045), loop 0.2236 ns (bound 0.20)
+
+The stage's further rounds, its final stage, the views and sign-off were
+still to run when this record was written; they are resumed on the same
+commit and build folder.
