@@ -31,8 +31,9 @@ Release 2.1, `ordos_eq_compact_spare`, is release 2.0 laid out again with 72
 groups of spare cells for metal-only changes (specification, section 20).
 Its layout, run 28, is placed and routed with no marker, and its last repair
 stage runs again after two changes to 2.0's useful-skew step that its
-earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 and 2.7).
-2.1 is not signed off yet.
+earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 to 2.8);
+its first round reached setup +0.005 ns, hold +0.047 ns and the decision
+loop +0.224 ns. 2.1 is not signed off yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, sections 12 and 13.
 
