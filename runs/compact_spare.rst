@@ -197,6 +197,13 @@ routing was started on this database.
    rings and the ten hottest tiles of each layer boxed
    (``compact_24_demand.png`` is run 24's on the same scale).
 
+The demand pictures were written by ``python3 scripts/route_demand.py
+BUILD/5_1_route.guide PICTURE --tile 20 --dbu 1000 --die 2351.52 1175.58
+--ceiling 0.4 0.6 --points SPARES --boxes MACROS`` for each build folder,
+with the spare centres and macro boxes of run 28's global route database
+from ``scripts/route_demand_layout.tcl``, and the units picture by
+``flow/lib/image.tcl`` and ``image.py`` in units mode.
+
 2.4 Detailed route
 ~~~~~~~~~~~~~~~~~~
 
