@@ -50,8 +50,8 @@ its row is the stage's report with all 72 groups. Run 28 is release 2.1,
 global route stage ran twice (the first stopped on its incremental route),
 and its last repair stage three times: row ``fix (1) a`` is the first
 attempt's first round, ``fix (2) b`` the second attempt's second round, and
-``fix (1) c`` the first round of the third, which runs the stage as
-committed, from its goals line (``compact_spare.rst``, sections 2.6 to
+``fix (1) c`` and ``fix (2) c`` the two rounds of the third, which runs the
+stage as committed, from their goals lines (``compact_spare.rst``, sections 2.6 to
 2.8).
 
 The runs are listed below.
@@ -101,4 +101,5 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 28   compact_spare.rst      fix (1) a  -0.584    -7.10     +0.029     0         0    1,983,327   +0.12 ns
 28   compact_spare.rst      fix (2) b  -0.225    -0.58     +0.051     0         0    1,977,540   +0.36 ns
 28   compact_spare.rst      fix (1) c  +0.005    --        +0.047     0         0    --          +0.22 ns
+28   compact_spare.rst      fix (2) c  +0.052    --        +0.057     0         0    --          +0.27 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

@@ -32,8 +32,9 @@ groups of spare cells for metal-only changes (specification, section 20).
 Its layout, run 28, is placed and routed with no marker, and its last repair
 stage runs again after two changes to 2.0's useful-skew step that its
 earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 to 2.8);
-its first round reached setup +0.005 ns, hold +0.047 ns and the decision
-loop +0.224 ns. 2.1 is not signed off yet.
+its second round met the stage's goals with setup +0.052 ns, hold
++0.057 ns and the decision loop +0.272 ns (stage report). 2.1 is not signed
+off yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, sections 12 and 13.
 
