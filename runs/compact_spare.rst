@@ -315,6 +315,33 @@ attempt) and ended at the figures below.
    round 2: goals met: setup 0.0519 ns (goal 0.030), hold 0.0574 ns (goal 0.045), loop 0.2720 ns (bound 0.20)
 
 The second round met the stage's goals (run 24's rounds: -0.033, +0.038 and
-+0.051 ns), and the final stage followed. The final stage's figures, the
-views, sign-off and the own checks were still to run when this record was
-written; they are resumed on the same commit and build folder.
++0.051 ns), and the final stage and the GDS followed. The final stage's
+corner report is listed below.
+
+.. code-block:: text
+
+   corner   check          all decision_loop
+   slow     setup        0.052      0.272
+   slow     hold         0.098      0.369
+   fast     setup         2.19      4.386
+   fast     hold         0.057       0.08
+   typical  setup        1.565       2.92
+   typical  hold         0.063      0.184
+
+2.9 Spare-cell check on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.py`` passed 18 of 18 items on
+``build/compact_spare/6_final.odb``: 72 groups of 17 cells and 6 tie cells,
+2,880 inputs on their group's tie nets, every tie net of at most 8 inputs,
+outputs open, no spare on a net of the design, on the 2,881 clock nets or in
+the scan chain report, and dont_touch as planned. The largest distance to a
+spare of each kind was 208.9 um (``sg13g2_dlygate4sd3_1``, from a cell at
+(21.6, 784.4) um) against the bound of 220 um. It failed, as it must, on
+release 2.0's final database (``FAIL  counts  no spare cells in
+build/compact/6_final.odb``) and on a copy of 2.1's with group 17 removed by
+``scripts/spares_remove_group.tcl`` (``FAIL  counts  groups off the plan (1):
+17 (11 kinds)``, 17 passed, 1 failed).
+
+The views, sign-off and the other own checks were still to run when this
+record was written; they are resumed on the same commit and build folder.
