@@ -33,8 +33,8 @@ Its layout, run 28, is placed and routed with no marker, and its last repair
 stage runs again after two changes to 2.0's useful-skew step that its
 earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 to 2.8);
 its second round met the stage's goals, and the final stage reads setup
-+0.052 ns, hold +0.057 ns and the decision loop +0.272 ns at the slow corner
-(stage report, run 28). The spare-cell check passes on the final database.
++0.052 ns and the decision loop +0.272 ns at the slow corner and hold
++0.057 ns at the fast corner (stage report, run 28). The spare-cell check passes on the final database.
 2.1 is not signed off yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, sections 12 and 13.
