@@ -343,5 +343,14 @@ build/compact/6_final.odb``) and on a copy of 2.1's with group 17 removed by
 ``scripts/spares_remove_group.tcl`` (``FAIL  counts  groups off the plan (1):
 17 (11 kinds)``, 17 passed, 1 failed).
 
-The views, sign-off and the other own checks were still to run when this
-record was written; they are resumed on the same commit and build folder.
+``make spare-views`` then wrote 2.1's views with the traced chains (9,114
+flops on 8 chains, the 144 spare registers off them) and the spare table,
+and the views check with the chain report (``make check-views
+VIEWS_DIR=build/compact_spare/views VIEWS_DIE="2351.52 1175.58"
+VIEWS_CHAINS=build/compact_spare/reports/scan_chains.txt``) passed, every
+chain of the scan stage's length. The last repair moved the first flops of
+chains 1 to 5 (run 24: 1 and 2), which the traced table shows. The line
+``scan flops off the chains: 1`` of that check undercounts the 144 spare
+registers and was not traced. Sign-off and the other own checks were still
+to run when this record was written; they are resumed on the same commit
+and build folder.

@@ -34,8 +34,8 @@ stage runs again after two changes to 2.0's useful-skew step that its
 earlier attempts showed (`runs/compact_spare.rst`, sections 2.6 to 2.8);
 its second round met the stage's goals, and the final stage reads setup
 +0.052 ns and the decision loop +0.272 ns at the slow corner and hold
-+0.057 ns at the fast corner (stage report, run 28). The spare-cell check passes on the final database.
-2.1 is not signed off yet.
++0.057 ns at the fast corner (stage report, run 28). The spare-cell check and the views check pass on
+it. 2.1 is not signed off yet.
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, sections 12 and 13.
 
@@ -172,8 +172,9 @@ link to a cache folder.
 
 ## Open
 
-Release 2.1's views, sign-off with `--record`, own checks, release run and
-its build from an empty build folder are open.
+Release 2.1's sign-off with `--record`, the own checks that need its
+parasitics, the release run and its build from an empty build folder are
+open.
 No item of any release is pending. The known weaknesses are listed in
 `doc/release_notes.rst`, section 6; for release 2.0 the closest margins are
 the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
