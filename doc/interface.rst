@@ -141,8 +141,8 @@ Every 128 beats taken since the last core reset form one block. Marks are not
 stored in the window. Instead the input port records, for every block, whether
 a segment sync and a field sync occurred and at which beat. A segment is 832
 symbols, so a block holds at most one mark of each kind. If a block holds two,
-the later one is recorded. A field-sync beat also carries the segment-sync bit
-and is recorded as both.
+the later one is recorded. Each bit is recorded as received, and a field-sync
+beat carries both bits (A/53).
 
 The records are presented to the sequencer in the cycle after beat 127 of the
 block was written, together with a one-cycle ``block_done`` pulse, and are held
@@ -178,8 +178,9 @@ valid symbol. The latency is listed below.
 ======================================================  ==================================
 Item                                                    Value
 ======================================================  ==================================
-First valid symbol after the first beat following       To be entered from the block
-a core reset (clk cycles)                               schedule
+First valid symbol after the first beat following       4,528, counted from the cycle in
+a core reset (clk cycles)                               which the first accepted beat is
+                                                        on the pins
 Output block of the first valid symbol                  1 (block 0 is never output)
 ======================================================  ==================================
 
@@ -332,8 +333,8 @@ period j + 1 and never changes inside one block's processing.
 ----------
 
 The core sends the status word ``{mse[15:0], lock, beat_error_event}`` to the
-ring once per valid output block, two ``clk`` cycles after the block's MSE sum
-is final, and once right after every core reset with all fields 0. A send
+ring once per valid output block, at the rising edge that ends cycle 778 of
+the period, and once right after every core reset with all fields 0. A send
 loads the core's data register and toggles the request. The ring copies the
 word at the third ``ring_clk`` edge after the toggle (80 to 120 ns in RTL
 simulation), updates MSE and STATUS.lock and sets STATUS.beat_error if the
@@ -410,9 +411,9 @@ keeps running with the values it holds. The port behaviour is listed below.
 Port or register           During ring_rst_n low            After release
 =========================  ===============================  ==============================================
 ring_in_valid              Bytes dropped                    Taken from the third ring_clk edge after
-                                                            ring_rst_n rises. A run of bytes already
-                                                            going at release is dropped up to its
-                                                            first idle cycle.
+                                                            ring_rst_n rises. A run of bytes that
+                                                            started before the third edge is dropped
+                                                            up to its first idle cycle.
 ring_out_valid             0, with ring_out_data = 0        Normal
 CONTROL to LOCK_THRESHOLD  Reset values                     Reset values, sent to the core at once
 MSE, STATUS                0                                core_ready 1 after three edges. MSE, lock

@@ -350,17 +350,17 @@ which beat 127 of input block *k* is written into u_win. The input port
 writes a beat one cycle after it is sampled at the pins, and pulses
 ``block_done`` one cycle after the write. T1 of period *k* reads the 128 words
 of block *k*, then those of block *k* + 1 as they arrive. It issues no read in a
-cycle in which the input port writes u_win, and it waits for a word whose beat
-has not been written.
+cycle in which the input port writes u_win. From cycle 773 it reads one word
+in every cycle without an input write while a written word of its two blocks
+is left, and a word can be read from the cycle after its write. It waits for
+a word until the write pointer, modulo 256, has passed it.
 
 A block is processed without error when both of the following hold:
 
 * the last beat of block *k* + 1 is written at least 1,608 cycles
   (``T4_EARLIEST`` + ``TAIL_CYCLES``) after the last beat of block *k*,
 * T1 issues its last read no later than 17 cycles after the last beat of
-  block *k* + 1 is written. This holds when the last beats of a block are at
-  least 2 cycles apart, and for up to 16 beats at a block end that follow
-  each other in consecutive cycles.
+  block *k* + 1 is written.
 
 Late beats are always tolerated, because the period waits for them. A beat
 that is missing delays every later period by one beat, and an extra beat
@@ -384,7 +384,8 @@ cases, and the status crossing carries it to the STATUS register.
      - period *k* is dropped and period *k* + 1 is anchored
    * - an input write hits a word of block *k* before T1 of period *k* read it
      - the write cycle
-     - none, the window of that period is corrupt
+     - none, the window of that period is corrupt. T1 can then wait for the
+       beats that overwrite the window
 
 The runs of ``python3 -m model.schedule --check`` use 24 blocks each and
 give the figures in the following table. The period is the distance between
@@ -426,7 +427,8 @@ period starts and the busy time runs from cycle 0 to the last Q write.
      - 1,651 to 1,664
      - 1,635 to 1,648
      - 0
-   * - last 16 beats of a block in consecutive cycles
+   * - last 16 beats of a block in consecutive cycles, beat 127 on its
+       nominal cycle and the beats after it nominal
      - 1,664
      - 1,648 to 1,664
      - 0
@@ -448,7 +450,8 @@ period starts and the busy time runs from cycle 0 to the last Q write.
 
 After the core reset is released, the sequencer writes the centre tap into
 u_coef in the first 256 cycles, word *k* in cycle *k*. Periods then follow the
-input blocks from block 0 on, with the following restrictions.
+input blocks from block 0 on, with the following restrictions. Periods are
+counted as they start, so a dropped period is not counted.
 
 .. list-table::
    :header-rows: 1

@@ -246,7 +246,9 @@ c_i = sum over s of e[s] x[256 + 2s - i] for i = 0..255.
 Result     Value                                 Range
 =========  ====================================  ===================================================
 X          DFT512(x) / 32                        a full-scale DC input gives X0 = 32,752, which fits
-y          the FFE output, 1 LSB = 1 input LSB   the centre tap returns y = x exactly
+y          the FFE output, 1 LSB = 1 input LSB   with the reset coefficients, x delayed by 128
+                                                 samples within 4 LSB (T1, the split and T2 each
+                                                 round)
 E          DFT512(e on even samples)             peak 6,600 in the training blocks of section 15
 P          E Q / 2^9                             peak 8,100
 g          (c_2n + j c_2n+1) 2^-13               peak 2,400
@@ -463,7 +465,8 @@ blocks only. The MSE and lock of a block reach the ring together.
 A core reset clears the schedule, the input block count and the data path. After
 release the sequencer writes the reset coefficients of section 8.4 before the
 first period. Beats are counted from the first one accepted after release, which
-starts block 0. The periods then behave as listed below.
+starts block 0. Periods are counted as they start, so a dropped period is not
+counted. The periods behave as listed below.
 
 ========  =================================================================
 Period    Behaviour
@@ -485,8 +488,9 @@ memories gives the same output.
 ---------------
 
 A ring reset alone does not disturb the data path. The registers return to
-their defaults, which the core receives through the normal bundle transfer and
-uses from the next period.
+their defaults, which the core receives through the first bundle transfer after
+the release and uses from the next period. Until then the core keeps the last
+word sent.
 
 13.3 Both resets
 ----------------
@@ -513,16 +517,19 @@ in the Ordos-EQ Block Schedule.
 
 The constants were chosen on a synthetic channel with a main path of 1.0 and
 echoes of 0.1 at 2 symbols before it, 0.5 at 3 symbols, -0.2 at 9.5 symbols and
-0.1 at 40 symbols after it, raised-cosine pulses (roll-off 0.1152) at T/2, and
-white noise 25 dB below the mean symbol power. The stream has 8-VSB data,
+0.1 at 40 symbols after it, raised-cosine pulses (roll-off 0.1152) at T/2 over
+64 symbols on each side of the main path, and white noise 25 dB below the mean
+symbol power. The test vectors use the same echoes over 32 symbols on each
+side. The stream has 8-VSB data,
 segment syncs every 832 symbols and one field sync segment with PN511 at the
 start of the first valid output block, with every register at its default.
 
 15.2 Figure
 -----------
 
-The table below is the output of ``python3 -m model.run_convergence --seed 1``,
-which takes the feedback tap count (24) from the top level's ``FEEDBACK_TAPS``.
+The table below lists rows of the output of ``python3 -m model.run_convergence
+--seed 1 --blocks 64``, which takes the feedback tap count (24) from the top
+level's ``FEEDBACK_TAPS``.
 MSE is the register value and its level relative to the signal, and errors are
 wrong decisions on non-training symbols against the transmitted levels. Blocks 1
 to 4 train on the field sync, blocks 5 to 7 hold its no-adapt part, and
@@ -531,27 +538,31 @@ decision-directed adaptation runs from block 7.
 =====  =======  =======  ======
 Block  MSE      MSE dB   Errors
 =====  =======  =======  ======
-1      4717     -6.6     0
-2      1364     -12.0    0
-3      485      -16.5    0
-4      343      -18.0    0
-5      269      -19.0    13
-7      221      -19.9    16
-9      226      -19.8    7
-12     249      -19.4    11
-16     151      -21.5    1
-20     154      -21.4    0
-24     113      -22.8    0
-28     110      -22.9    0
-32     93       -23.6    0
-36     94       -23.6    0
-40     110      -22.9    0
-44     94       -23.6    0
-47     93       -23.6    0
+1      5189     -6.2     0
+2      1653     -11.1    0
+3      742      -14.6    0
+4      484      -16.5    0
+5      317      -18.3    29
+7      342      -18.0    23
+9      318      -18.3    26
+12     405      -17.2    22
+16     343      -18.0    24
+20     438      -16.9    36
+24     291      -18.7    11
+28     255      -19.2    11
+32     305      -18.5    11
+36     198      -20.3    0
+40     259      -19.2    7
+44     263      -19.1    7
+48     278      -18.9    6
+52     205      -20.2    6
+56     173      -20.9    3
+60     155      -21.4    4
+63     106      -23.1    0
 =====  =======  =======  ======
 
-Lock is set at block 17. Over blocks 25 to 47 the symbol error rate is 2.1e-3
-(6 of 2,928 symbols). No intermediate saturates in this run. In the test
+Lock is set at block 52. Over blocks 33 to 63 the symbol error rate is 5.3e-2
+(208 of 3,948 symbols). No intermediate saturates in this run. In the test
 vectors, G saturates in 1 to 4 values of the first coefficient update after a
 start-up, when the error of the first training block is at its largest. The
 run ``dc_nyquist`` also drives full-scale square waves and full-scale DC with
@@ -577,21 +588,25 @@ The figures after 6,000 blocks are listed below.
 ====  ====  =======  =====================  ================================
 m     p     Preload  Largest tap 256..511   Trend
 ====  ====  =======  =====================  ================================
-2     0     none     1.8e-3                 grows 3.0e-7 per block
-2     16    none     2.3e-4                 grows, slower
-2     12    none     4.2e-5                 bounded from block 1,000
-0     0     none     1.2e-4                 bounded (no rounding at m = 0)
-0     12    none     1.8e-4                 bounded
+2     0     none     1.9e-3                 grows 3.1e-7 per block
+2     16    none     3.0e-4                 grows, slower
+2     12    none     2.4e-5                 bounded from block 4,000
+0     0     none     1.1e-4                 grows slowly (no rounding at
+                                            m = 0)
+0     12    none     1.7e-4                 bounded from block 3,000
 0     0     0.01     1.0e-2                 no decay
-0     16    0.01     9.4e-3                 decays, 0.91 after 6,000 blocks
+0     16    0.01     9.6e-3                 decays, 0.96 after 6,000 blocks
 0     12    0.01     2.4e-3                 decays, 0.24 after 6,000 blocks
 ====  ====  =======  =====================  ================================
 
-The measured decay factors match (1 - 2^-p)^6000, which is 0.23 for p = 12 and
-0.91 for p = 16. The default leak is p = 12, a time constant of 4,096 blocks
+For p = 12 the decay factor matches (1 - 2^-12)^6000 = 0.23. For p = 16 the
+taps decay more slowly than (1 - 2^-16)^6000 = 0.91, and the cause was not
+studied.
+
+The default leak is p = 12, a time constant of 4,096 blocks
 (49 ms). It also removes the out-of-band freedom of the T/2 FFE, so the centre
 tap settles towards the minimum-norm solution, and the MSE register at block
-6,000 fell from 51 (p = 0) to 39 (p = 12) at m = 0. The leak's own bias on the
+6,000 fell from 56 (p = 0) to 41 (p = 12) at m = 0. The leak's own bias on the
 in-band taps is estimated at about 1 % of each tap at the default step, from a
 leak of 2^-12 against the 2 % per block of section 8.5.
 

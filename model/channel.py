@@ -70,6 +70,12 @@ def raised_cosine(t, roll_off=ROLL_OFF):
     return np.where(np.abs(denominator) < 1e-9, edge, pulse)
 
 
+# Half-width of the tuning channel's response in T/2 samples (64 symbols), which
+# holds the echo at 40 symbols and its pulse tails. The test vectors keep the
+# default span of 32 symbols, with which they were written.
+TUNING_SPAN = 128
+
+
 def channel_response(echoes=DEFAULT_ECHOES, span=64):
     """T/2-spaced impulse response of pulse plus echoes, main path at index span."""
     taps = np.zeros(2 * span + 1)

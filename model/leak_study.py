@@ -41,7 +41,7 @@ def run(blocks, step, leak, seed, preloaded, report_every):
     levels, segment_marks, field_marks = channel.symbol_stream(
         (blocks + 2) * model.BLOCK, rng, field_sync_at=model.BLOCK // 2,
         segment_start=model.BLOCK // 2)
-    samples = channel.t2_samples(levels, rng, echoes=TUNING_ECHOES)
+    samples = channel.t2_samples(levels, rng, echoes=TUNING_ECHOES, span=channel.TUNING_SPAN)
 
     equalizer = model.Equalizer()
     for b in range(blocks + 1):

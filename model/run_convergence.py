@@ -24,7 +24,8 @@ def main():
     levels, segment_marks, field_marks = channel.symbol_stream(
         (arguments.blocks + 1) * model.BLOCK, rng, field_sync_at=model.BLOCK // 2,
         segment_start=model.BLOCK // 2)
-    samples = channel.t2_samples(levels, rng, echoes=TUNING_ECHOES, snr_db=arguments.snr)
+    samples = channel.t2_samples(levels, rng, echoes=TUNING_ECHOES, snr_db=arguments.snr,
+                                 span=channel.TUNING_SPAN)
 
     def controls(k):
         return model.shadow_controls(model.register_defaults(), True)
