@@ -21,6 +21,7 @@ SIGNOFF    := signoff/$(DESIGN).toml
 .PHONY: all synth floorplan global place cts grt route final gds views signoff check-floorplan early image clean FORCE \
 	ci ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-spare-lock ci-four-state ci-flow ci-compact-flow \
 	ci-spare-flow ci-early ci-compact-early ci-spare-early ci-floorplan ci-compact-floorplan ci-spare-floorplan \
+	ci-eco3-lock ci-compact-eco-lock \
 	eco-rtl eco-unit eco-synth eco eco-views eco-signoff eco-judge eco-checks \
 	eco2 eco2-views eco2-signoff eco2-judge eco2-checks
 
@@ -192,8 +193,9 @@ define write_views
 	ls -l $(1)/views
 endef
 
-# The views of release 1.0, of both ECOs and of releases 2.0 and 2.1.
-views: $(BUILD)/6_final.gds eco-views eco2-views compact-views spare-views
+# The views of release 1.0, of ECOs 1, 2 and 3 and of releases 2.0, 2.0.1 and
+# 2.1.
+views: $(BUILD)/6_final.gds eco-views eco2-views compact-views spare-views eco3-views compact-eco-views
 	$(call write_views,$(BUILD))
 
 # ------------------------------------------------------------------------------
@@ -204,8 +206,8 @@ views: $(BUILD)/6_final.gds eco-views eco2-views compact-views spare-views
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, then ECO 1, ECO 2 and releases 2.0 and 2.1, each with its own
-# checks.
+# Release 1.0, then ECO 1, ECO 2, releases 2.0 and 2.1, ECO 3 and release
+# 2.0.1, each with its own checks.
 # SIGNOFF_FLAGS=--record writes each configuration's figures into
 # runs/signoff.csv from passing runs.
 signoff: views
@@ -217,6 +219,8 @@ signoff: views
 	$(MAKE) --no-print-directory eco2-judge || status=1; \
 	$(MAKE) --no-print-directory compact-judge || status=1; \
 	$(MAKE) --no-print-directory spare-judge || status=1; \
+	$(MAKE) --no-print-directory eco3-judge || status=1; \
+	$(MAKE) --no-print-directory compact-eco-judge || status=1; \
 	exit $$status
 
 # The ECO's own checks add the step paths, and the four-state check reads the
@@ -707,12 +711,147 @@ spare-early:
 	@test -f $(SPARE_CHECK_DB) || { echo "no database $(SPARE_CHECK_DB)"; exit 1; }
 	signoff run $(SPARE_SIGNOFF) --early $(SPARE_CHECK_DB)
 
+# ------------------------------------------------------------------------------
+# Releases 1.3 and 2.0.1: crossing words held during reset
+# ------------------------------------------------------------------------------
+# Releases 1.2 and 2.0 stay as they are. Each ECO patches a copy of the RTL
+# with 1.1's step patch and the crossing patch, and a copy of the unit
+# benches, synthesizes the copy for the equivalence check, and adds a gate in
+# front of each crossing's clock gate on the release's final database in its
+# own build folder. The final stage then runs on the result.
+CROSSING_PATCH := eco/step_early.patch eco/step_early_bench.patch eco/crossing_reset.patch \
+	eco/crossing_reset_bench.patch
+CROSSING_UNITS := ring crossings
+
+ECO3          := eco3
+ECO3_BUILD    := build/$(ECO3)
+ECO3_SIGNOFF  := signoff/$(DESIGN)_$(ECO3).toml
+ECO3_OUT      := build/signoff/$(DESIGN)_$(ECO3)
+ECO3_RTL      := $(patsubst rtl/%,$(ECO3_BUILD)/src/rtl/%,$(RTL_FILES))
+CECO          := compact_eco1
+CECO_BUILD    := build/$(CECO)
+CECO_SIGNOFF  := signoff/$(DESIGN)_$(CECO).toml
+CECO_OUT      := build/signoff/$(DESIGN)_$(CECO)
+CECO_RTL      := $(patsubst rtl/%,$(CECO_BUILD)/src/rtl/%,$(RTL_FILES))
+
+# $(call crossing_rules,FOLDER,BASE,RUN,SETUP) gives the rules of the ECO in
+# FOLDER on BASE's final database. RUN runs a 1.x stage script that follows
+# it, with the environment of FOLDER, and SETUP lists the settings it reads.
+define crossing_rules
+$(1)/src.inputs: $(RTL_FILES) $(UNIT_FILES) $(CROSSING_PATCH) design.json FORCE
+	$$(stamp)
+
+$(1)/design.json: $(1)/src.inputs
+	rm -rf $(1)/src
+	@mkdir -p $(1)/src/tests
+	cp -r rtl model $(1)/src/
+	cp -r tests/unit tests/models $(1)/src/tests/
+	for file in $(CROSSING_PATCH); do patch -p1 --no-backup-if-mismatch -d $(1)/src < $$$$file || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [name.replace("rtl/", "$(1)/src/rtl/", 1) for name in design["files"]]; \
+		json.dump(design, sys.stdout, indent=2)' > $$@
+
+$(1)/synth.inputs: $(1)/design.json flow/$(DESIGN)/synth.tcl $(SETUP) FORCE
+	@sha256sum $(patsubst rtl/%,$(1)/src/rtl/%,$(RTL_FILES)) flow/$(DESIGN)/synth.tcl $(SETUP) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/1_synth.v: $(1)/synth.inputs
+	FLOW_BUILD=$(abspath $(1)) RTL_FILES="$(patsubst rtl/%,$(1)/src/rtl/%,$(RTL_FILES))" \
+		$(YOSYS) -l $(1)/1_synth.log -c flow/$(DESIGN)/synth.tcl
+	@cat $(1)/synth_cells.txt
+
+# The ECO adds no register, so the scan chains are the base's.
+$(1)/crossing.inputs: $(2)/6_final.odb flow/$(DESIGN)/eco_crossing.tcl $(4) FORCE
+	$$(stamp)
+
+$(1)/5_4_fix.odb: $(1)/crossing.inputs
+	@mkdir -p $(1)/reports
+	cp $(2)/reports/scan_chains.txt $(1)/reports/scan_chains.txt
+	@touch $$@.running
+	FLOW_BUILD=$(abspath $(1)) ECO_BASE=$(abspath $(2)) $(call $(3),eco_crossing.tcl,$(1)/5_3_crossing.log)
+	@rm -f $$@.running
+
+$(1)/final.inputs: $(1)/5_4_fix.odb flow/$(DESIGN)/final.tcl flow/lib/corner_spef.tcl $(4) FORCE
+	$$(stamp)
+
+$(1)/6_final.odb: $(1)/final.inputs
+	@touch $$@.running
+	FLOW_BUILD=$(abspath $(1)) $(call $(3),final.tcl,$(1)/6_final.log)
+	@rm -f $$@.running
+
+$(1)/6_final.gds: $(1)/6_final.odb flow/lib/stream.py
+	$$(call stream_gds,$(1))
+endef
+
+release_stage = $(OPENROAD) -log $(2) flow/$(DESIGN)/$(1)
+compact_run   = STAGE=$(1) $(OPENROAD) -log $(2) flow/$(COMPACT_DESIGN)/stage.tcl
+
+$(eval $(call crossing_rules,$(ECO3_BUILD),$(ECO2_BUILD),release_stage,$(SETUP) $(FLOW_LIB) $(FUNC_SDC)))
+$(eval $(call crossing_rules,$(CECO_BUILD),$(COMPACT_BUILD),compact_run,$(COMPACT_SETUP)))
+
+.PHONY: eco3 eco3-views eco3-signoff eco3-judge eco3-checks crossing-unit \
+	compact-eco compact-eco-views compact-eco-signoff compact-eco-judge compact-eco-checks
+
+eco3: $(ECO3_BUILD)/6_final.gds $(ECO3_BUILD)/1_synth.v
+compact-eco: $(CECO_BUILD)/6_final.gds $(CECO_BUILD)/1_synth.v
+
+eco3-views: eco3
+	$(call write_views,$(ECO3_BUILD))
+
+compact-eco-views: compact-eco
+	$(call write_views,$(CECO_BUILD))
+
+# The crossing bench and the ring bench on the patched copy of ECO 3.
+crossing-unit: $(ECO3_BUILD)/design.json
+	@status=0; \
+	for unit in $(CROSSING_UNITS); do \
+		echo "=== unit $$unit"; \
+		BUILD_DIR=$(abspath $(ECO3_BUILD))/unit_$$unit bash $(ECO3_BUILD)/src/tests/unit/$$unit/run.sh \
+			> $(ECO3_BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(ECO3_BUILD)/unit_$$unit.log; status=1; }; \
+		grep -h "PASS\|FAIL\|passed\|failed" $(ECO3_BUILD)/unit_$$unit.log | tail -12; \
+	done; \
+	exit $$status
+
+eco3-signoff: eco3-views
+	$(MAKE) --no-print-directory eco3-judge
+
+eco3-judge: $(ECO3_BUILD)/design.json $(ECO3_BUILD)/1_synth.v
+	@status=0; \
+	signoff run $(ECO3_SIGNOFF) -j $(THREADS) --out $(ECO3_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory crossing-unit || status=1; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	exit $$status
+
+eco3-checks:
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS)" RTL_FILES="$(ECO3_RTL)" \
+		CHECKS_BUILD=build/checks-$(ECO3) CHECKS_DB=$(ECO3_BUILD)/6_final.odb SCAN_DB=$(ECO3_BUILD)/6_final.odb \
+		LOOP_MIN=0.20 SCAN_CHAINS=$(ECO3_BUILD)/reports/scan_chains.txt LOOP_SPEF_DIR=$(ECO3_OUT)/parasitics \
+		CHECKS_GDS=$(ECO3_BUILD)/6_final.gds VIEWS_DIR=$(ECO3_BUILD)/views \
+		STEP_DB=$(ECO3_BUILD)/6_final.odb STEP_SPEF_DIR=$(ECO3_OUT)/parasitics
+
+compact-eco-signoff: compact-eco-views
+	$(MAKE) --no-print-directory compact-eco-judge
+
+compact-eco-judge: $(CECO_BUILD)/design.json $(CECO_BUILD)/1_synth.v
+	@status=0; \
+	signoff run $(CECO_SIGNOFF) -j $(THREADS) --out $(CECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
+	exit $$status
+
+compact-eco-checks:
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS) check-clock-slew" RTL_FILES="$(CECO_RTL)" \
+		CHECKS_BUILD=build/checks-$(CECO) CHECKS_DB=$(CECO_BUILD)/6_final.odb SCAN_DB=$(CECO_BUILD)/6_final.odb \
+		LOOP_MIN=0.20 SCAN_CHAINS=$(CECO_BUILD)/reports/scan_chains.txt LOOP_SPEF_DIR=$(CECO_OUT)/parasitics \
+		CHECKS_GDS=$(CECO_BUILD)/6_final.gds VIEWS_DIR=$(CECO_BUILD)/views VIEWS_DIE="2351.52 1175.58" \
+		STEP_DB=$(CECO_BUILD)/6_final.odb STEP_SPEF_DIR=$(CECO_OUT)/parasitics \
+		SLEW_DB=$(CECO_BUILD)/6_final.odb SLEW_SPEF_DIR=$(CECO_OUT)/parasitics
+
 # A stage that stopped part way, by an error or a kill, leaves its marker
 # behind. Its target may already hold a database that it saved between steps,
 # so the target goes too and the stage runs again from its start. Only one
 # make may therefore work on a build folder at a time.
 STOPPED := $(wildcard $(BUILD)/*.running $(ECO_BUILD)/*.running $(ECO2_BUILD)/*.running \
-	$(COMPACT_BUILD)/*.running $(SPARE_BUILD)/*.running)
+	$(COMPACT_BUILD)/*.running $(SPARE_BUILD)/*.running $(ECO3_BUILD)/*.running $(CECO_BUILD)/*.running)
 $(foreach marker,$(STOPPED),$(info removing $(basename $(marker)) of a stage that stopped)$(shell rm -f $(basename $(marker)) $(marker)))
 
 # ------------------------------------------------------------------------------
@@ -788,7 +927,8 @@ image: $(IMAGE_BUILD)/$(IMAGE_STAGE).odb
 # Each step runs even when an earlier one failed, and a step whose input is
 # missing fails. Steps joined by + run side by side, each into its own log
 # under build/ci, which is printed once the group has ended.
-CI_STEPS := ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-spare-lock ci-four-state \
+CI_STEPS := ci-signoff ci-eco1-lock ci-eco2-lock ci-compact-lock ci-spare-lock ci-eco3-lock ci-compact-eco-lock \
+	crossing-unit ci-four-state \
 	ci-flow+ci-compact-flow ci-early+ci-spare-flow ci-compact-early+ci-spare-early \
 	ci-floorplan ci-compact-floorplan ci-spare-floorplan
 CI_LOGS  := build/ci
@@ -838,6 +978,12 @@ ci-compact-lock: $(COMPACT_BUILD)/design.json
 
 ci-spare-lock: $(COMPACT_BUILD)/design.json
 	signoff run $(SPARE_SIGNOFF) --only lock,design --out build/signoff-ci-$(SPARE)
+
+ci-eco3-lock: $(ECO3_BUILD)/design.json
+	signoff run $(ECO3_SIGNOFF) --only lock,design --out build/signoff-ci-$(ECO3)
+
+ci-compact-eco-lock: $(CECO_BUILD)/design.json
+	signoff run $(CECO_SIGNOFF) --only lock,design --out build/signoff-ci-$(CECO)
 
 ci-four-state:
 	$(MAKE) --no-print-directory check-four-state

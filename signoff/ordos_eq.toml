@@ -86,7 +86,7 @@ reason = "toggle requests and acknowledges and the core_ready level, each throug
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.bundle_data*", "u_status_sender.status_data*"]
-reason = "bundle and status words, held from before the request toggles until the acknowledge returns, copied after the synchronized request"
+reason = "bundle and status words, copied after the synchronized request and held from before the request toggles until the acknowledge returns while the sending domain is out of reset. This logic reloads a word during its own domain's reset, a fault that releases 1.3 and 2.0.1 mend"
 
 [[crossing]]
 scheme = "reset"
