@@ -451,12 +451,71 @@ step reads hold on the functional inputs only and leaves the scan hop to
 the round's hold repair (section 2.7). The third attempt runs the stage so
 changed, and 2.1's final stage, views, sign-off and release run follow it.
 
-6. Known weaknesses
+6. Releases 1.3 and 2.0.1
+=========================
+
+6.1 Change
+----------
+
+Releases 1.0 to 2.0 load each crossing's data register while the sending
+domain is in reset. The reset clears the request flop and sets the pending
+flag, so the ring's ``bundle_load`` and the status sender's ``load`` are 1
+for the whole reset. A ring reset while ``bundle_req`` is 1 therefore lets the
+core copy the registers' reset values, or a word that mixes old and new
+fields, and a core reset after an odd number of status words clears MSE and
+STATUS.lock in the ring. Both break the Ordos-EQ Interface, sections 9.1 and
+9.2, and collision cases 12 and 13.
+
+Releases 1.3 and 2.0.1 load each data register only while its domain is out
+of reset, so that a copy taken during the reset is the last word sent.
+``eco/crossing_reset.patch`` changes ``ring_regs`` and ``status_sender``, and
+the frozen RTL stays as it is. ``eco/crossing_reset_bench.patch`` adds the
+unit bench ``tests/unit/crossings``, which asserts each reset at every offset
+within a period of the sending clock, against eight phases of the other
+clock, with the request at 0 and at 1, and checks the copy in every cycle of
+the reset and the reset values after the release. On the frozen RTL the two
+cases with the request at 1 fail (the core takes 0x1d80500d7, the defaults,
+and the ring reads MSE 0x0000 and lock 0); on the patched copy all four pass.
+
+Each release is a logic ECO on the final database of the release before it,
+release 1.2 for 1.3 (``make eco3``, ``build/eco3/``) and release 2.0 for
+2.0.1 (``make compact-eco``, ``build/compact_eco1/``).
+``flow/ordos_eq/eco_crossing.tcl`` puts an ``sg13g2_and2_1`` of the clock
+gate's enable and the domain's synchronized reset in front of the clock gate
+of each data register. It takes the reset from the branch of that
+crossing's reset tree nearest the gate with room under the fanout limit of
+8, legalizes only the two new cells, routes the changed nets and saves the
+result as the database that the final stage reads, which then runs
+unchanged. The configurations ``signoff/ordos_eq_eco3.toml`` and
+``signoff/ordos_eq_compact_eco1.toml`` keep the limits and goals of the
+release they start from, with a ``[frozen]`` table against its final
+database (ports, pins, pin order, outline and placement) and goals of at
+most 10 cells added and none moved or removed.
+
+Release 2.0.1's layout, run 30, added the two gates to run 29, a rebuild of
+2.0 that departs from run 24 in its last repair stage, and its final stage
+reads setup +0.053 ns, hold +0.060 ns and the decision loop +0.343 ns
+(``runs/crossing_eco.rst``). Neither 1.3 nor 2.0.1 has been signed off.
+
+7. Known weaknesses
 ===================
 
-The list below holds what the checks showed or left out. No item of the 1.x
-releases is pending, since ``signoff/pending`` was removed once run 18 met
-ECO 2's goals.
+The list below holds what the checks showed or left out.
+
+- Releases 1.0, 1.1, 1.2 and 2.0, and 2.1 as it stands, reload each
+  crossing's data word during the sending domain's reset (section 6.1).
+  Releases 1.3 and 2.0.1 mend it.
+- In 1.3 and 2.0.1 the data register's clock-gate enable falls when the
+  reset pin falls, asynchronously to the sending clock. A reset asserted
+  within the gate's setup time before a loading edge can shorten that edge's
+  gated clock, as it can for any register that the reset does not clear.
+- The crossing bench asserts each reset with the crossing idle, never in
+  mid-transfer or with a write pending, does not assert both resets together,
+  and models no synchronizer delay or metastability, so a mixed word cannot
+  arise in it.
+
+No item of the 1.x releases is pending, since ``signoff/pending`` was removed
+once run 18 met ECO 2's goals.
 
 - Release 2.1's flow passes the tied-off spare registers in its own
   constraint check by name: ``check_setup`` lines of the form

@@ -1,0 +1,137 @@
+.. ============================================================================
+.. crossing_eco.rst
+.. Crossing words held in reset: releases 1.3 and 2.0.1
+.. ============================================================================
+
+=================================================
+Crossing Words Held in Reset: Releases 1.3, 2.0.1
+=================================================
+
+1. Fault and bench
+==================
+
+Both crossings loaded their data register while the sending domain was in
+reset. In ``ring_regs`` the reset clears ``bundle_req`` and the acknowledge
+synchronizer and sets ``bundle_pending``, so ``bundle_load`` is 1 for as long
+as ``ring_rst_n`` is low, and ``bundle_data``, which has no reset, takes the
+registers' reset values at the first ``ring_clk`` edge of the reset. When an
+odd number of transfers had been made since the last ring reset,
+``bundle_req`` falls with the reset, the core sees a toggle and copies the
+word at its third ``clk`` edge, which can be before or after that load. In
+``status_sender`` the load is 1 throughout a core reset in the same way, and
+``status_data`` takes the cleared MSE and lock. Every release from 1.0 to 2.0
+carries the fault.
+
+``eco/crossing_reset.patch`` gates each data register's load with its
+domain's synchronized reset. The unit bench of
+``eco/crossing_reset_bench.patch`` (``tests/unit/crossings``) connects
+``ring_regs``, ``register_receiver`` and ``status_sender`` with a
+``reset_sync`` on each domain, as the top level does, and asserts the reset
+pins asynchronously. ``make crossing-unit`` runs it and the ring bench on
+the patched copy. Its runs are listed below (seeds 1 and 2, 2 s each).
+
+================  ==========================  ======================  ========================================
+Test              Resets                      Patched copy            Frozen RTL
+================  ==========================  ======================  ========================================
+ring_reset_odd    160 offsets of 0.25 ns x 8  pass                    fail, 564 of 1,280 (seed 1): core word
+                  ``clk`` phases,                                     0x1d80500d7 (the defaults), expected
+                  ``bundle_req`` 1                                    0x05269ef20
+ring_reset_even   the same, ``bundle_req`` 0  pass                    pass
+core_reset_odd    58 offsets of 0.125 ns x 8  pass                    fail, 464 of 464: ring MSE 0x0000 lock
+                  ``ring_clk`` phases,                                0, expected MSE 0x18eb lock 1
+                  ``status_req`` 1
+core_reset_even   the same, ``status_req`` 0  pass                    pass
+================  ==========================  ======================  ========================================
+
+The ring cases fail only where the pin falls 19 ns or more after a ring
+edge, which is why the bench sweeps the whole period. The bench's own checks
+were each seen to fail once on a copy of the patched RTL with one planted
+change: ``bundle_pending`` or the status ``pending`` reset to 0, the core
+copy inverted in one bit, the ring's lock stuck at 0 and the status error
+bit forced to 1. On the patched copy, ``signoff run
+signoff/ordos_eq_eco3.toml --only lock,design,bench`` passed (bench 15 of 15
+items, ``bench_cycles_per_block`` 1,664).
+
+2. ECO stage
+============
+
+``flow/ordos_eq/eco_crossing.tcl`` finds each crossing's clock gate from its
+first data register through the tree's buffers, and puts an
+``sg13g2_and2_1`` of the gate's enable and the domain's reset in front of it.
+The reset is taken from the branch of the request flop's reset tree that is
+nearest the gate and has fewer than 8 sinks. Every cell of the start is
+LOCKED while the two new cells are legalized, the stage stops if one of them
+moved, and the wires of the three changed nets of each crossing are removed
+before a global and a detailed route.
+
+In a trial on a copy of the 1.0 rebuild's post-route ECO database (4
+threads, 23 minutes), the stage chose ``net34228`` and ``net35193`` as reset
+branches, placed both gates within 10 um of their clock gates and routed to
+no marker after four detailed-route passes (317, 305, 307, 0 violations),
+with no antenna violation. The synthesis of the patched copy gives 95,098
+cells, one more in ``u_ring_regs`` and one more in ``u_status_sender`` than
+1.1's; ``u_fft_engine`` differs by 63 cells because ABC maps the flat
+netlist afresh, and equivalence compares the ECO's netlist with it.
+
+3. Run 29: release 2.0 rebuilt on this machine
+==============================================
+
+Run 29 is ``make compact THREADS=8`` on e24d4f6's stage inputs (those of
+run 24) in a clean clone with an empty build folder, beside the 1.x rebuild
+of section 5. Synthesis, floorplan, placement, tree, global and detailed
+routing and the post-route ECO stage read as run 23 did (global route -0.506
+and +0.021 ns, detailed route -0.871 and -0.250 ns with area 1,943,190 um2,
+ECO stage -1.059 and +0.006 ns). The last repair stage then departs from run
+24 in its first round, as listed below, so run 29's final database is not run
+24's layout.
+
+==============  ==========================  ==========================
+Round           Run 24 (goals line)         Run 29 (goals line)
+==============  ==========================  ==========================
+1               setup -0.0327 ns            setup -0.0357, hold 0.0515,
+                                            loop 0.3452 ns
+2               setup +0.0375 ns            setup 0.0400, hold 0.0432,
+                                            loop 0.3433 ns
+3                                           goals met: setup 0.0531,
+                                            hold 0.0601, loop 0.3404 ns
+==============  ==========================  ==========================
+
+The final stage of run 29 reads setup +0.053 ns and the decision loop
++0.340 ns at the slow corner and hold +0.060 ns at the fast corner (run 24:
++0.051, +0.340 and +0.061 ns). The cause of the difference from run 24 was
+not found; the machine and its tool installation are not those of runs 24
+to 26. Run 29 was not signed off.
+
+4. Run 30: release 2.0.1 on run 29
+==================================
+
+Run 30 is ``make compact-eco THREADS=8`` on run 29's final database. The
+stage chose ``net33971`` (ring reset) and ``net35323`` (core reset), placed
+``crossing_hold_bundle`` at (797.52, 742.77) and ``crossing_hold_status`` at
+(781.20, 701.19), and routed to no marker after four passes (127, 102, 103,
+0 violations). It added 2 cells, changed the pins of the 2 clock gates and
+moved or removed none. The final stage's figures are listed below.
+
+==============  ===============  ===============
+Corner, check   Run 29 (2.0)     Run 30 (2.0.1)
+==============  ===============  ===============
+slow setup      +0.053           +0.053
+slow hold       +0.158           +0.158
+fast setup      +2.244           +2.245
+fast hold       +0.060           +0.060
+typical setup   +1.603           +1.604
+typical hold    +0.086           +0.086
+loop, slow      +0.340           +0.343
+==============  ===============  ===============
+
+Its views, sign-off (``make compact-eco-judge``), own checks and release run
+have not been run yet, so 2.0.1 is not signed off.
+
+5. Release 1.3
+==============
+
+The rebuild of 1.0, ECO 1 and ECO 2 on which ECO 3 starts ran in a clean
+clone beside run 29 (``make eco2 THREADS=8``). Its post-route ECO stage read
+as run 14's third round (-0.038 ns setup, +0.043 ns hold, loop +0.207 ns);
+it had not reached ECO 2's final database when the run was stopped, so
+ECO 3 has not run.

@@ -36,6 +36,16 @@ its second round met the stage's goals, and the final stage reads setup
 +0.052 ns and the decision loop +0.272 ns at the slow corner and hold
 +0.057 ns at the fast corner (stage report, run 28). The spare-cell check and the views check pass on
 it. 2.1 is not signed off yet.
+Releases 1.0 to 2.0 reload each clock-domain crossing's data word during
+the sending domain's reset, so a ring reset can hand the core the register
+defaults and a core reset can clear MSE and lock in the ring. Releases 1.3
+(on 1.2) and 2.0.1 (on 2.0) mend it by a logic ECO (`eco/crossing_reset.patch`,
+`flow/ordos_eq/eco_crossing.tcl`); the new crossing bench passes on the
+patched RTL and fails on the frozen RTL. Release 2.0.1's layout, run 30, is
+built on run 29, a rebuild of 2.0 on this machine that departs from run 24
+in its last repair stage; its final stage reads setup +0.053 ns, hold
++0.060 ns and the decision loop +0.343 ns. Neither 1.3 nor 2.0.1 is signed
+off yet (`runs/crossing_eco.rst`).
 Each release's details are in `doc/release_notes.rst`, and what changes
 for the top level in `doc/integration.rst`, sections 12 and 13.
 
@@ -86,7 +96,8 @@ worst corner for hold and the typical corner for power.
 
 The test command is `make ci`. It runs the sign-off command's function checks
 (lock, design, bench, coverage and mutants) on release 1.0, the lock and
-design checks of ECO 1, ECO 2 and releases 2.0 and 2.1, the project's
+design checks of ECO 1, ECO 2 and releases 2.0, 2.1, 1.3 and 2.0.1, the
+crossing and ring unit benches on the patched RTL, the project's
 four-state reset check, the flows of release 1.0 and of release 2.0 through
 global placement side by side, 2.1's spare stage on 2.0's global placement,
 the early sign-off run and the floorplan check on each placed database, and
@@ -99,8 +110,8 @@ for their run time (several hours); `make signoff` runs them.
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis, floorplan, grid, scan, placement under `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS |
-| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode at each corner and the pin plan under `build/flow/views/`, and those of ECO 1, ECO 2 and releases 2.0 and 2.1 under `build/eco1/views/`, `build/eco2/views/`, `build/compact/views/` and `build/compact_spare/views/` |
-| `make signoff` | every stage from a clean build, both ECOs and releases 2.0 and 2.1 included, then `signoff run` and the project's own checks on release 1.0, on ECO 1, on ECO 2 and on releases 2.0 and 2.1 (`SIGNOFF_FLAGS=--record` writes each configuration's figures into `runs/signoff.csv`) |
+| `make views` | GDS, LEF, Liberty and SPEF of each corner (slow, typical, fast), netlist, SDC of each mode at each corner and the pin plan under `build/flow/views/`, and those of every later release under its build folder's `views/` |
+| `make signoff` | every stage from a clean build, every ECO and release included, then `signoff run` and the project's own checks on each configuration (`SIGNOFF_FLAGS=--record` writes each configuration's figures into `runs/signoff.csv`) |
 | `make eco` | ECO 1 under `build/eco1/`: patched RTL copy, its synthesis, the ECO stage, last repair and final stages, GDS |
 | `make eco-signoff` | views of ECO 1, `signoff run signoff/ordos_eq_eco1.toml`, the patched unit benches (`make eco-unit`) and the own checks with the step paths (`make eco-checks`) |
 | `make eco2` | ECO 2 under `build/eco2/`: clock-tree sizing, routing of the changed nets and the margin stage's two rounds on 1.1's final database, then 1.1's last repair and final stages, GDS |
@@ -116,6 +127,10 @@ for their run time (several hours); `make signoff` runs them.
 | `make spare-floorplan`, `make spare-early` | the derivative's floorplan check and the early sign-off run on 2.1's global placement |
 | `make spare-views` | the hand-off views of 2.1, with the scan chains traced in the final netlist and the spare-cell table |
 | `make spare-signoff` | `make spare-views`, then `signoff run signoff/ordos_eq_compact_spare.toml` and the own checks of 2.0 with the spare-cell check (`make spare-checks`) |
+| `make eco3` | release 1.3 under `build/eco3/`: RTL copy with the step and crossing patches, its synthesis, the crossing ECO stage on release 1.2's final database, the final stage, GDS |
+| `make compact-eco` | release 2.0.1 under `build/compact_eco1/`: the same patched copy and ECO stage on release 2.0's final database, the final stage, GDS |
+| `make eco3-signoff`, `make compact-eco-signoff` | their views, `signoff run` on `signoff/ordos_eq_eco3.toml` or `signoff/ordos_eq_compact_eco1.toml`, and the own checks (`make eco3-checks`, `make compact-eco-checks`) |
+| `make crossing-unit` | the crossing and ring unit benches on the patched RTL copy |
 | `make check-spares SPARES_DB=...` | the spare-cell check: count by kind in each group, ties, isolation from the design, scan chains, dont_touch and the reach of every cell to a spare of each kind (220 um) |
 | `make power-split` | release 1.1's power by kind, unit and component from a sign-off power table (`POWER_DB`, `POWER_RECORD` for another run) |
 | `make image IMAGE_MODE=units IMAGE_BUILD=build/eco1 IMAGE_STAGE=6_final` | the layout picture with cells coloured by unit |
