@@ -124,8 +124,50 @@ typical hold    +0.086           +0.086
 loop, slow      +0.340           +0.343
 ==============  ===============  ===============
 
-Its views, sign-off (``make compact-eco-judge``), own checks and release run
-have not been run yet, so 2.0.1 is not signed off.
+4.1 Sign-off of run 30
+----------------------
+
+``make compact-eco-signoff THREADS=8 SIGNOFF_FLAGS=--record`` then ran in
+the same clone (8 threads): it wrote the views (no stage ran again, since
+their inputs' content was unchanged), ran sign-off on
+``signoff/ordos_eq_compact_eco1.toml`` with ``--record`` and the own checks.
+Sign-off gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 583 s
+   PASS  drc          3 of 3 items passed, 3593 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=98.989 period_ns=7.147 setup_slack_ns=0.053501 hold_slack_ns=0.059542 ...
+   SIGNOFF PASS ordos_eq_compact_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The lock was not compared in the clone, which has no copy of the customer's
+limits beside it; the release run of section 6 compares it. The frozen
+check read 0 changes of ports, pins, pin order, outline and placement
+against run 29's final database, with 2 cells added, none removed, resized
+or moved, and 42 nets routed again. Of its figures:
+
+=======================================  ==================  ==================
+Figure                                   Run 24 (2.0)        Run 30 (2.0.1)
+=======================================  ==================  ==================
+setup, slow corner (goal 0.025 ns)       +0.051227 ns        +0.053501 ns
+hold, fast corner (goal 0.04 ns)         +0.060808 ns        +0.059542 ns
+power, typical corner, workload          98.99 mW            98.99 mW
+clock slew, typical corner               94.66 ps            94.42 ps
+static IR drop                           0.51%               0.51%
+DRC markers                              0                   0
+cells, buffers and ties aside (size)     95,157              95,096
+=======================================  ==================  ==================
+
+The size check counts the patched copy's synthesis, which ABC maps afresh
+(section 2), and equivalence proved the layout's netlist equal to it at
+every one of its 9,114 registers and 28 outputs, with scan off. All 7 own checks passed: four-state
+reset, scan shift (every chain its length), decision loop +0.343 ns slow,
++2.963 ns typical and +4.413 ns fast (bound 0.20 ns), TopMetal2, views (29
+items), step paths (+2.407 ns on the engine gate's enable, +0.801 ns into
+the step registers) and clock-pin slew (147.4 ps slow, 94.4 ps typical,
+62.3 ps fast at every mode; tree buffer inputs, reported only, up to
+284.7 ps slow).
 
 5. Release 1.3
 ==============

@@ -31,6 +31,22 @@ ordos_eq_compact,setup_slack_ns,0.051227
 ordos_eq_compact,synth_cells,99252
 ordos_eq_compact,timed_endpoints,43272
 ordos_eq_compact,wire_length_um,4.79521e+06
+ordos_eq_compact_eco1,bench_cycles_per_block,1664
+ordos_eq_compact_eco1,bench_steady_from_ns,44972.5
+ordos_eq_compact_eco1,bench_steady_to_ns,508784
+ordos_eq_compact_eco1,cell_area_um2,1.58565e+06
+ordos_eq_compact_eco1,core_area_um2,2.6932e+06
+ordos_eq_compact_eco1,die_area_um2,2.7644e+06
+ordos_eq_compact_eco1,excepted_endpoints,6308
+ordos_eq_compact_eco1,exceptions,16
+ordos_eq_compact_eco1,hold_slack_ns,0.059542
+ordos_eq_compact_eco1,max_delays_ns,7.147
+ordos_eq_compact_eco1,period_ns,7.147
+ordos_eq_compact_eco1,power_mw,98.9893
+ordos_eq_compact_eco1,setup_slack_ns,0.053501
+ordos_eq_compact_eco1,synth_cells,99169
+ordos_eq_compact_eco1,timed_endpoints,43272
+ordos_eq_compact_eco1,wire_length_um,4.79557e+06
 ordos_eq_eco1,bench_cycles_per_block,1664
 ordos_eq_eco1,bench_steady_from_ns,44972.5
 ordos_eq_eco1,bench_steady_to_ns,508784
