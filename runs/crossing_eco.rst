@@ -169,11 +169,97 @@ the step registers) and clock-pin slew (147.4 ps slow, 94.4 ps typical,
 62.3 ps fast at every mode; tree buffer inputs, reported only, up to
 284.7 ps slow).
 
-5. Release 1.3
-==============
+5. Runs 31 and 32: release 1.3
+==============================
 
-The rebuild of 1.0, ECO 1 and ECO 2 on which ECO 3 starts ran in a clean
-clone beside run 29 (``make eco2 THREADS=8``). Its post-route ECO stage read
-as run 14's third round (-0.038 ns setup, +0.043 ns hold, loop +0.207 ns);
-it had not reached ECO 2's final database when the run was stopped, so
-ECO 3 has not run.
+5.1 Run 31: releases 1.0 to 1.2 rebuilt
+---------------------------------------
+
+Run 31 is ``make eco2 THREADS=8`` on e24d4f6's stage inputs (those of runs
+15 to 18) in a clean clone with an empty build folder, beside run 29 (20:17
+to 00:39 the next day). Its post-route ECO stage read as
+run 14's third round (-0.038 ns setup, +0.043 ns hold, loop +0.207 ns), and
+1.0's last repair, ECO 1 and ECO 2 followed. ECO 2's final stage read run
+18's figures to the last digit:
+
+==============  ======================  ======================
+Corner, check   Run 18 (all / loop)     Run 31 (all / loop)
+==============  ======================  ======================
+slow setup      +0.065 / +0.255         +0.065 / +0.255
+slow hold       +0.085 / +0.389         +0.085 / +0.389
+typical setup   +1.576 / +2.914         +1.576 / +2.914
+typical hold    +0.061 / +0.185         +0.061 / +0.185
+fast setup      +2.269 / +4.369         +2.269 / +4.369
+fast hold       +0.041 / +0.074         +0.041 / +0.074
+==============  ======================  ======================
+
+``make eco2-views`` wrote its views, and the tables that
+``scripts/integration_tables.py`` writes from them (clock latency and port
+timing) equal those of run 18 in the integration notes, section 11. Run 31
+was not signed off on its own; its final database is the start of run 32,
+whose ``frozen`` check compares the two.
+
+5.2 Run 32: ECO 3 on run 31
+---------------------------
+
+Run 32 is ``make eco3 THREADS=8`` in the same clone (04:05 to 04:22). The
+stage chose ``net34228`` (ring reset, 8 sinks with the gate, driver 43 um
+away) and ``net35193`` (core reset, 7 sinks, 60 um), placed
+``crossing_hold_bundle`` at (159.60, 837.27) and ``crossing_hold_status`` at
+(192.72, 810.81), and routed to no marker after six passes (366, 354, 354, 1,
+1, 0 violations), with no antenna violation; the stage took 13 minutes. Its
+final stage read:
+
+==============  ======================  ======================
+Corner, check   Run 31 (all / loop)     Run 32 (all / loop)
+==============  ======================  ======================
+slow setup      +0.065 / +0.255         +0.065 / +0.254
+slow hold       +0.085 / +0.389         +0.086 / +0.389
+typical setup   +1.576 / +2.914         +1.576 / +2.914
+typical hold    +0.061 / +0.185         +0.061 / +0.185
+fast setup      +2.269 / +4.369         +2.269 / +4.369
+fast hold       +0.041 / +0.074         +0.042 / +0.073
+==============  ======================  ======================
+
+5.3 Sign-off of run 32
+----------------------
+
+``make eco3-signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the same clone
+wrote the views, ran sign-off on ``signoff/ordos_eq_eco3.toml`` with
+``--record``, the crossing and ring unit benches on the patched copy, and
+the own checks. Sign-off gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 439 s
+   PASS  drc          3 of 3 items passed, 3570 s
+   PASS  goals        12 of 12 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=101.06 period_ns=7.147 setup_slack_ns=0.065273 hold_slack_ns=0.04156 ...
+   SIGNOFF PASS ordos_eq_eco3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The frozen check read 0 changes of ports, pins, pin order, outline and
+placement against run 31's final database, with 2 cells added, none
+removed, resized or moved, and 176 nets routed again. Of its figures:
+
+=======================================  ==================  ==================
+Figure                                   Run 18 (1.2)        Run 32 (1.3)
+=======================================  ==================  ==================
+setup, slow corner (goal 0.025 ns)       +0.065151 ns        +0.065273 ns
+hold, fast corner (goal 0.04 ns)         +0.040542 ns        +0.041560 ns
+power, typical corner, workload          101.06 mW           101.06 mW
+clock slew, typical corner               103.04 ps           103.04 ps
+static IR drop, VDD                      0.47%               0.47%
+DRC markers                              0                   0
+=======================================  ==================  ==================
+
+Equivalence proved the layout's netlist equal to the patched copy's
+synthesis at all 9,114 registers and 28 outputs, with scan off. The unit
+benches passed: ``ring`` seeds 1 to 3, and ``crossings`` seeds 1 and 2 with
+all four cases each (1,280 ring and 464 core reset points a case). All 6
+own checks passed: four-state reset, scan shift, decision loop +0.254 ns
+slow, +2.914 ns typical and +4.369 ns fast (bound 0.20 ns; clock spread
+0.394 ns slow), TopMetal2, views (29 items) and step paths (+3.431 ns on the
+engine gate's enable, +1.847 ns into the step registers). As for 1.2, the
+clock-pin slew check is not among 1.x's own checks, and its slow corner is
+not held (release notes, section 7).

@@ -79,3 +79,19 @@ ordos_eq_eco2,setup_slack_ns,0.065151
 ordos_eq_eco2,synth_cells,99252
 ordos_eq_eco2,timed_endpoints,43273
 ordos_eq_eco2,wire_length_um,4.80851e+06
+ordos_eq_eco3,bench_cycles_per_block,1664
+ordos_eq_eco3,bench_steady_from_ns,44972.5
+ordos_eq_eco3,bench_steady_to_ns,508784
+ordos_eq_eco3,cell_area_um2,1.57304e+06
+ordos_eq_eco3,core_area_um2,3.07381e+06
+ordos_eq_eco3,die_area_um2,3.14985e+06
+ordos_eq_eco3,excepted_endpoints,6310
+ordos_eq_eco3,exceptions,16
+ordos_eq_eco3,hold_slack_ns,0.04156
+ordos_eq_eco3,max_delays_ns,7.147
+ordos_eq_eco3,period_ns,7.147
+ordos_eq_eco3,power_mw,101.06
+ordos_eq_eco3,setup_slack_ns,0.065273
+ordos_eq_eco3,synth_cells,99169
+ordos_eq_eco3,timed_endpoints,43273
+ordos_eq_eco3,wire_length_um,4.8086e+06
