@@ -492,10 +492,52 @@ release they start from, with a ``[frozen]`` table against its final
 database (ports, pins, pin order, outline and placement) and goals of at
 most 10 cells added and none moved or removed.
 
-Release 2.0.1's layout, run 30, added the two gates to run 29, a rebuild of
-2.0 that departs from run 24 in its last repair stage, and its final stage
-reads setup +0.053 ns, hold +0.060 ns and the decision loop +0.343 ns
-(``runs/crossing_eco.rst``). Neither 1.3 nor 2.0.1 has been signed off.
+6.2 Sign-off
+------------
+
+Both ECOs start from rebuilds made from the committed files in clean clones
+with empty build folders (run record ``runs/crossing_eco.rst``). The
+rebuild of 1.0 to 1.2 (run 31) reproduced run 18's final-stage figures to
+the last digit, and its views give the integration notes' tables of
+release 1.2 unchanged. The rebuild of 2.0 (run 29) departs from run 24 in
+the first round of its last repair stage, for a reason that was not found,
+and its final stage reads setup +0.053 ns, hold +0.060 ns and the loop
++0.340 ns (run 24: +0.051, +0.061 and +0.340 ns); the tables written from
+its views differ from run 24's by at most 0.005 ns. Sign-off of run 29
+with 2.0's configuration gave ``SIGNOFF PASS ordos_eq_compact: 29 passed``,
+its record check holding every recorded figure within 2% of run 24's, and
+all 8 own checks passed.
+
+Release 1.3 is run 32, ECO 3 on run 31, and release 2.0.1 is run 30, the
+same ECO on run 29. ``make eco3-signoff`` and ``make compact-eco-signoff``
+with ``SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS ordos_eq_eco3: 29
+passed`` and ``SIGNOFF PASS ordos_eq_compact_eco1: 29 passed`` (not
+applicable: lock, rebuilt, levels, faults, record), and every own check and
+unit bench passed. The lock is compared by the release runs, since the
+clones held no copy of the customer's limits. The ``frozen`` check found no
+change of ports, pins, pin order, outline or placement against the start,
+with 2 cells added and none removed, resized or moved. The figures are
+listed below, from sign-off unless another source is named.
+
+=================================  ==================  ==================  ==================  ==================
+Figure                             1.2 (run 18)        1.3 (run 32)        2.0 (run 24)        2.0.1 (run 30)
+=================================  ==================  ==================  ==================  ==================
+Setup, slow (goal 0.025 ns)        +0.0652 ns          +0.0653 ns          +0.0512 ns          +0.0535 ns
+Hold, fast (goal 0.04 ns)          +0.0405 ns          +0.0416 ns          +0.0608 ns          +0.0595 ns
+Decision loop, slow (own check)    +0.255 ns           +0.254 ns           +0.340 ns           +0.343 ns
+Power, typical (goal 102.0 mW)     101.06 mW           101.06 mW           98.99 mW            98.99 mW
+Clock slew, typical                103.04 ps           103.04 ps           94.66 ps            94.42 ps
+IR drop, VDD                       0.47%               0.47%               0.51%               0.51%
+Nets routed again by the ECO       --                  176                 --                  42
+Cells, buffers and ties aside      95,341              95,096              95,157              95,096
+DRC markers, LVS                   0, pass             0, pass             0, pass             0, pass
+=================================  ==================  ==================  ==================  ==================
+
+The cell count follows the patched copy's synthesis, which ABC maps afresh,
+and equivalence proved each layout's netlist equal to it at all 9,114
+registers and 28 outputs with scan off. What changes for the top is in the
+integration notes, section 14: no pin, outline, constraint file or scan
+chain, and port arcs within 0.005 ns.
 
 7. Known weaknesses
 ===================
@@ -509,6 +551,25 @@ The list below holds what the checks showed or left out.
   reset pin falls, asynchronously to the sending clock. A reset asserted
   within the gate's setup time before a loading edge can shorten that edge's
   gated clock, as it can for any register that the reset does not clear.
+- Release 2.0's layout no longer rebuilds identically from the committed
+  files: on the machine of runs 29 to 32, ``make compact`` matched run 24 up
+  to the post-route ECO stage and departed in the first round of the last
+  repair stage (run record ``runs/crossing_eco.rst``, section 3). Runs 25
+  and 26 had rebuilt run 24 exactly on the earlier machine. The cause was
+  not found. Release 2.0.1 is therefore the ECO on run 29's layout, not on
+  run 24's, and run 24's build folder is no longer on hand. Run 29 passes
+  2.0's sign-off with figures within 2% of run 24's.
+- Release 1.3's hold margin at the fast corner is 1.6 ps over the goal of
+  0.04 ns (+0.0416 ns, run 32), as 1.2's was 0.5 ps (+0.0405 ns).
+- The crossing ECO stage (``flow/ordos_eq/eco_crossing.tcl``) repairs
+  antennas for at most three rounds but, unlike the clock ECO stages, does
+  not stop when violations are left after them; it stops only on unrouted
+  nets. In runs 30 and 32 the first check found none (0 net and 0 pin
+  violations), and sign-off's antenna check passed on both.
+- ``duplicates`` shows that ``eco_crossing.tcl`` repeats netlist helpers of
+  ``eco_step.tcl`` and the routing and antenna loop of ``eco_fix.tcl``,
+  ``eco_clock_lib.tcl`` and ``route.tcl``. Sharing them would change the
+  inputs of released stages, so they stay.
 - The crossing bench asserts each reset with the crossing idle, never in
   mid-transfer or with a write pending, does not assert both resets together,
   and models no synchronizer delay or metastability, so a mixed word cannot

@@ -52,7 +52,16 @@ and its last repair stage three times: row ``fix (1) a`` is the first
 attempt's first round, ``fix (2) b`` the second attempt's second round, and
 ``fix (1) c`` and ``fix (2) c`` the two rounds of the third, which runs the
 stage as committed, from their goals lines (``compact_spare.rst``, sections 2.6 to
-2.8).
+2.8). Runs 29 to 32 were made on a replaced machine, each in a clean clone
+with an empty build folder (``crossing_eco.rst``). Run 29 is release 2.0
+rebuilt by ``make compact``; its rows ``fix (1)`` to ``fix (3)`` are the
+goals lines of the last repair stage's three rounds, and its ``sign-off``
+row is ``make compact-judge`` on it without ``--record``. Run 30 is release
+2.0.1, the crossing ECO on run 29, through ``make compact-eco`` and ``make
+compact-eco-signoff SIGNOFF_FLAGS=--record``. Run 31 is releases 1.0 to 1.2
+rebuilt by ``make eco2``, and its row is ECO 2's final stage report. Run 32
+is release 1.3, the crossing ECO on run 31, through ``make eco3`` and
+``make eco3-signoff SIGNOFF_FLAGS=--record``.
 
 The runs are listed below.
 
@@ -102,4 +111,11 @@ Run  Record                 Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 28   compact_spare.rst      fix (2) b  -0.225    -0.58     +0.051     0         0    1,977,540   +0.36 ns
 28   compact_spare.rst      fix (1) c  +0.005    --        +0.047     0         0    --          +0.22 ns
 28   compact_spare.rst      fix (2) c  +0.052    --        +0.057     0         0    --          +0.27 ns
+29   crossing_eco.rst       fix (1)    -0.036    --        +0.052     0         0    --          +0.35 ns
+29   crossing_eco.rst       fix (2)    +0.040    --        +0.043     0         0    --          +0.34 ns
+29   crossing_eco.rst       fix (3)    +0.053    --        +0.060     0         0    --          +0.34 ns
+29   crossing_eco.rst       sign-off   +0.054    0.00      +0.060     0         0    1,952,705   +0.340 ns
+30   crossing_eco.rst       sign-off   +0.054    0.00      +0.060     0         0    1,952,723   +0.343 ns
+31   crossing_eco.rst       final      +0.065    --        +0.041     0         0    --          +0.255 ns
+32   crossing_eco.rst       sign-off   +0.065    0.00      +0.042     0         0    1,940,109   +0.254 ns
 ===  =====================  =========  ========  ========  =========  ========  ===  ==========  =============

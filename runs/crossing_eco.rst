@@ -100,7 +100,23 @@ The final stage of run 29 reads setup +0.053 ns and the decision loop
 +0.340 ns at the slow corner and hold +0.060 ns at the fast corner (run 24:
 +0.051, +0.340 and +0.061 ns). The cause of the difference from run 24 was
 not found; the machine and its tool installation are not those of runs 24
-to 26. Run 29 was not signed off.
+to 26.
+
+``make compact-judge THREADS=8`` then signed off run 29 in the clone,
+without ``--record``, so that its record check compared run 29's figures
+with run 24's committed ones (within 2%, a slack within 2% of the period):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3324 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=98.989 period_ns=7.147 setup_slack_ns=0.053502 hold_slack_ns=0.060064 ...
+   SIGNOFF PASS ordos_eq_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+All 8 own checks passed, among them the decision loop at +0.340 ns slow,
++2.962 ns typical and +4.412 ns fast, clock-pin slew at 147.4 ps slow, and
+the derivative's floorplan check (32 items). Run 29 is therefore a layout
+of 2.0 that passes 2.0's sign-off, though not run 24's layout.
 
 4. Run 30: release 2.0.1 on run 29
 ==================================
@@ -168,6 +184,12 @@ items), step paths (+2.407 ns on the engine gate's enable, +0.801 ns into
 the step registers) and clock-pin slew (147.4 ps slow, 94.4 ps typical,
 62.3 ps fast at every mode; tree buffer inputs, reported only, up to
 284.7 ps slow).
+
+.. figure:: crossing_30_units.png
+
+   Run 30, release 2.0.1: cells coloured by unit (``make image
+   IMAGE_BUILD=build/compact_eco1 IMAGE_STAGE=6_final IMAGE_MODE=units``).
+   The two new gates are too small to show at this scale.
 
 5. Runs 31 and 32: release 1.3
 ==============================
@@ -263,3 +285,28 @@ slow, +2.914 ns typical and +4.369 ns fast (bound 0.20 ns; clock spread
 engine gate's enable, +1.847 ns into the step registers). As for 1.2, the
 clock-pin slew check is not among 1.x's own checks, and its slow corner is
 not held (release notes, section 7).
+
+5.4 Release run of 1.3
+----------------------
+
+On the committed record (b30bb9e), ``signoff run signoff/ordos_eq_eco3.toml
+--release`` (6 threads) ran from a checkout that holds the customer's
+limits beside it, on run 32's build folder, and compared the lock and the
+record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1085 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ordos_eq_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC ran 590 KLayout rules with no marker ("the kit's extra rules were
+not run: this is a release of over 10,000 cells"; "density was not
+checked"), as the earlier release runs did; the recording run's deck ran
+862 rules, with no marker either.
+
+.. figure:: crossing_32_units.png
+
+   Run 32, release 1.3: cells coloured by unit (``make image
+   IMAGE_BUILD=build/eco3 IMAGE_STAGE=6_final IMAGE_MODE=units``).

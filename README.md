@@ -41,42 +41,49 @@ the sending domain's reset, so a ring reset can hand the core the register
 defaults and a core reset can clear MSE and lock in the ring. Releases 1.3
 (on 1.2) and 2.0.1 (on 2.0) mend it by a logic ECO (`eco/crossing_reset.patch`,
 `flow/ordos_eq/eco_crossing.tcl`); the new crossing bench passes on the
-patched RTL and fails on the frozen RTL. Release 2.0.1's layout, run 30, is
-built on run 29, a rebuild of 2.0 on this machine that departs from run 24
-in its last repair stage; its final stage reads setup +0.053 ns, hold
-+0.060 ns and the decision loop +0.343 ns. Neither 1.3 nor 2.0.1 is signed
-off yet (`runs/crossing_eco.rst`).
+patched RTL and fails on the frozen RTL. Both are signed off: release 1.3,
+run 32, gave `SIGNOFF PASS ordos_eq_eco3: 29 passed` (setup +0.065 ns, hold
++0.0416 ns, 101.06 mW), and release 2.0.1, run 30, `SIGNOFF PASS
+ordos_eq_compact_eco1: 29 passed` (setup +0.054 ns, hold +0.0595 ns,
+98.99 mW), each with every own check and unit bench passing, and the
+release runs are listed below. Each ECO starts from a rebuild of its release
+from the committed files: the rebuild of 1.2 (run 31) equals run 18, but the
+rebuild of 2.0 (run 29) departs from run 24 in its last repair stage, for a
+reason that was not found, so 2.0.1 is built on run 29's layout, which
+passes 2.0's sign-off with figures within 2% of run 24's
+(`runs/crossing_eco.rst`).
 Each release's details are in `doc/release_notes.rst`, and what changes
-for the top level in `doc/integration.rst`, sections 12 and 13.
+for the top level in `doc/integration.rst`, sections 12 to 14.
 
 ## Targets and results
 
 The targets of the hand-off sheet are listed below with the figures of
-release 1.2 (run 18) and of release 2.0 (run 24). Timing is at the slow corner (1.08 V, 125 C)
+releases 1.2 (run 18), 2.0 (run 24), 1.3 (run 32) and 2.0.1 (run 30).
+Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and 0.21 ns setup uncertainty unless stated, and a figure is
 from sign-off unless another source is named. Release 1.0's figures against
 the same targets are in the release notes (section 1.3).
 
-| Target | Specification | Release 1.2 | Release 2.0 |
-| --- | --- | --- | --- |
-| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | **+0.051 ns** (0.051227), met in both modes at every corner (goal 0.025 ns), run 24; typical +1.827 ns, fast +2.339 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | **+0.061 ns** worst (fast corner, shift mode; goal 0.04 ns), met in both modes at every corner, run 24 |
-| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.340 ns slow, +2.972 ns typical, +4.415 ns fast (own check, bound 0.20 ns, run 24) |
-| Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | met in both modes at every corner (sign-off's slack check, run 24); its own figure is not in the record |
-| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | 1,664 (`bench_cycles_per_block`, run 24) |
-| Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | 1.1's patched RTL; equivalence, bench, coverage and mutants pass (run 24) |
-| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan report, run 21; floorplan check, run 25); views check passes on run 24 |
-| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | unchanged (`frozen`), view checks pass, run 18 | south pins at 3.84 um from x = 48 um, clear of every macro and halo (floorplan check); 86 pins in order (views check, run 24) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no shape on TopMetal2 (own check, run 18) | no shape on TopMetal2 (own check, run 24) |
-| Scan | full scan, clock gating throughout | all eight chains shift their length (`scan_shift`, run 18) | all eight chains shift their length (`scan_shift`, run 24) |
-| Electrical | kit's slew, load and fanout limits | met at every corner, run 18 | met at every corner, run 24 |
-| Clock slew | 150 ps at every clock pin | 103.04 ps worst, typical corner, run 18 | 94.66 ps worst at the typical corner (sign-off); 147.6 ps slow, 62.5 ps fast (own check, every corner and mode), run 24 |
-| Static IR drop | at most 3% per rail | 0.47% VDD, run 18 | 0.51% VDD, 0.43% VSS, run 24 |
-| DRC and LVS | clean, no waiver | DRC (52 min, no marker) and LVS pass, run 18 | DRC (41 min, no marker) and LVS pass, run 24 |
-| Size | at most 190,000 cells | 95,341 cells (`frozen`, run 18), 24 feedback taps | 95,157 cells, 24 feedback taps (`size`, run 24) |
-| Coverage | 90% of lines and branches | not in run 18's record; 99.4% of lines, 98.5% of branches on the frozen RTL (run 15) | 99.4% of lines, 98.5% of branches (`coverage`, run 24) |
-| Mutants | 26 of 30, 14 of 20 in control | not in run 18's record; 28 of 30, 20 of 20 in control on the frozen RTL (run 15) | 28 of 30, 100% in control (`mutants`, run 24; the same two survivors as 1.x) |
-| Power | no budget; releases 1.2 and 2.0 at most 102.0 mW on the workload, typical corner | **101.06 mW**, run 18 | **98.99 mW**, run 24 (goal 102.0 mW met) |
+| Target | Specification | Release 1.2 | Release 2.0 | Release 1.3 | Release 2.0.1 |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 139.91 MHz (7.147 ns), slow corner, 5% OCV | **+0.065 ns** (0.065151), met in both modes at every corner, run 18; typical +1.576 ns, fast +2.269 ns (final stage, run 18) | **+0.051 ns** (0.051227), met in both modes at every corner (goal 0.025 ns), run 24; typical +1.827 ns, fast +2.339 ns | **+0.065 ns** (0.065273), met in both modes at every corner, run 32; typical +1.550 ns, fast +2.265 ns | **+0.054 ns** (0.053501), met in both modes at every corner (goal 0.025 ns), run 30; typical +1.826 ns, fast +2.340 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.0405 ns worst (fast corner), met in both modes at every corner, run 18 | **+0.061 ns** worst (fast corner, shift mode; goal 0.04 ns), met in both modes at every corner, run 24 | +0.0416 ns worst (fast corner; goal 0.04 ns), met in both modes at every corner, run 32 | +0.0595 ns worst (fast corner; goal 0.04 ns), met in both modes at every corner, run 30 |
+| Decision loop | positive setup slack at each corner, own path group | +0.255 ns slow (`decision_loop_slack`, run 18); +2.914 ns typical, +4.369 ns fast (final stage, run 18) | +0.340 ns slow, +2.972 ns typical, +4.415 ns fast (own check, bound 0.20 ns, run 24) | +0.254 ns slow, +2.914 ns typical, +4.369 ns fast (own check, bound 0.20 ns, run 32) | +0.343 ns slow, +2.963 ns typical, +4.413 ns fast (own check, bound 0.20 ns, run 30) |
+| Ring clock | 25 MHz, asynchronous | not in run 18's record; +16.98 ns in 1.0 (`6_final.rpt`, run 15) | met in both modes at every corner (sign-off's slack check, run 24); its own figure is not in the record | met in both modes at every corner (sign-off's slack check, run 32) | met in both modes at every corner (sign-off's slack check, run 30) |
+| Throughput | at most 1,664 cycles per block, sustained | 1,664 (`bench_cycles_per_block`, run 18) | 1,664 (`bench_cycles_per_block`, run 24) | 1,664 (`bench_cycles_per_block`, run 32) | 1,664 (`bench_cycles_per_block`, run 30) |
+| Function | bit-exact against the reference model | ECO 2 changes no logic, equivalence passes (run 18); 1.1's patched unit benches passed (run 16) | 1.1's patched RTL; equivalence, bench, coverage and mutants pass (run 24) | 1.1's RTL with the crossing patch; equivalence, bench, coverage, mutants and the crossing bench pass (run 32) | the same patched RTL; equivalence, bench, coverage and mutants pass (run 30) |
+| Outline | 2:1, long side south, 53% starting utilization, frozen | die 2,509.92 x 1,254.96 um, unchanged (`frozen`, run 18) | die 2,351.52 x 1,175.58 um, core 4,835 sites x 307 rows, 59.9% (floorplan report, run 21; floorplan check, run 25); views check passes on run 24 | unchanged (`frozen`, run 32) | unchanged from run 29 (`frozen`, run 30); views check passes |
+| Pins | streams on the south edge in the neighbours' order, ring and scan on the west | unchanged (`frozen`), view checks pass, run 18 | south pins at 3.84 um from x = 48 um, clear of every macro and halo (floorplan check); 86 pins in order (views check, run 24) | unchanged (`frozen`), views check passes, run 32 | unchanged (`frozen`), views check passes, run 30 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no shape on TopMetal2 (own check, run 18) | no shape on TopMetal2 (own check, run 24) | no shape on TopMetal2 (own check, run 32) | no shape on TopMetal2 (own check, run 30) |
+| Scan | full scan, clock gating throughout | all eight chains shift their length (`scan_shift`, run 18) | all eight chains shift their length (`scan_shift`, run 24) | all eight chains shift their length (`scan_shift`, run 32) | all eight chains shift their length (`scan_shift`, run 30) |
+| Electrical | kit's slew, load and fanout limits | met at every corner, run 18 | met at every corner, run 24 | met at every corner, run 32 | met at every corner, run 30 |
+| Clock slew | 150 ps at every clock pin | 103.04 ps worst, typical corner, run 18 | 94.66 ps worst at the typical corner (sign-off); 147.6 ps slow, 62.5 ps fast (own check, every corner and mode), run 24 | 103.04 ps worst, typical corner, run 32 | 94.42 ps worst at the typical corner (sign-off); 147.4 ps slow, 62.3 ps fast (own check, every corner and mode), run 30 |
+| Static IR drop | at most 3% per rail | 0.47% VDD, run 18 | 0.51% VDD, 0.43% VSS, run 24 | 0.47% VDD, 0.43% VSS, run 32 | 0.51% VDD, 0.43% VSS, run 30 |
+| DRC and LVS | clean, no waiver | DRC (52 min, no marker) and LVS pass, run 18 | DRC (41 min, no marker) and LVS pass, run 24 | DRC (60 min, no marker) and LVS pass, run 32 | DRC (60 min, no marker) and LVS pass, run 30 |
+| Size | at most 190,000 cells | 95,341 cells (`frozen`, run 18), 24 feedback taps | 95,157 cells, 24 feedback taps (`size`, run 24) | 95,096 cells (`size`, run 32), 24 feedback taps | 95,096 cells (`size`, run 30), 24 feedback taps |
+| Coverage | 90% of lines and branches | not in run 18's record; 99.4% of lines, 98.5% of branches on the frozen RTL (run 15) | 99.4% of lines, 98.5% of branches (`coverage`, run 24) | 99.4% of lines, 98.5% of branches (`coverage`, run 32) | 99.4% of lines, 98.5% of branches (`coverage`, run 30) |
+| Mutants | 26 of 30, 14 of 20 in control | not in run 18's record; 28 of 30, 20 of 20 in control on the frozen RTL (run 15) | 28 of 30, 100% in control (`mutants`, run 24; the same two survivors as 1.x) | 28 of 30, 20 of 20 in control (`mutants`, run 32) | 28 of 30, 20 of 20 in control (`mutants`, run 30) |
+| Power | no budget; releases 1.2 and 2.0 at most 102.0 mW on the workload, typical corner | **101.06 mW**, run 18 | **98.99 mW**, run 24 (goal 102.0 mW met) | **101.06 mW**, run 32 (goal 102.0 mW met) | **98.99 mW**, run 30 (goal 102.0 mW met) |
 
 ## Releases
 
@@ -91,6 +98,7 @@ worst corner for hold and the typical corner for power.
 | 1.1 | e16bf4a | 16 | `SIGNOFF PASS ordos_eq_eco1: 31 passed` | 2,509.92 x 1,254.96 um | +0.052 ns | +0.042 ns | +0.207 ns | 113.37 mW |
 | 1.2 | c2f8dd3 | 18 | `SIGNOFF PASS ordos_eq_eco2: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.0405 ns | +0.255 ns | 101.06 mW |
 | 2.0 | 3df4aab | 24 | `SIGNOFF PASS ordos_eq_compact: 30 passed` | 2,351.52 x 1,175.58 um | +0.051 ns | +0.061 ns | +0.340 ns | 98.99 mW |
+| 1.3 | b30bb9e | 32 | `SIGNOFF PASS ordos_eq_eco3: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.042 ns | +0.254 ns | 101.06 mW |
 
 ## Use
 
