@@ -514,7 +514,11 @@ with ``SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS ordos_eq_eco3: 29
 passed`` and ``SIGNOFF PASS ordos_eq_compact_eco1: 29 passed`` (not
 applicable: lock, rebuilt, levels, faults, record), and every own check and
 unit bench passed. The lock is compared by the release runs, since the
-clones held no copy of the customer's limits. The ``frozen`` check found no
+clones held no copy of the customer's limits. On the committed record
+(b30bb9e), ``signoff run ... --release`` gave ``SIGNOFF PASS
+ordos_eq_eco3: 31 passed`` and ``SIGNOFF PASS ordos_eq_compact_eco1: 31
+passed``, each comparing the lock and the record (run record, sections 4.2
+and 5.4). The ``frozen`` check found no
 change of ports, pins, pin order, outline or placement against the start,
 with 2 cells added and none removed, resized or moved. The figures are
 listed below, from sign-off unless another source is named.

@@ -185,6 +185,25 @@ the step registers) and clock-pin slew (147.4 ps slow, 94.4 ps typical,
 62.3 ps fast at every mode; tree buffer inputs, reported only, up to
 284.7 ps slow).
 
+4.2 Release run of 2.0.1
+------------------------
+
+On the committed record, ``signoff run
+signoff/ordos_eq_compact_eco1.toml --release`` (6 threads) ran from a
+checkout that holds the customer's limits beside it, on run 30's build
+folder. A first attempt, started on f835fc8 beside three other sign-off
+runs, was killed by the kernel for want of memory during its DRC and gave no
+verdict. The second ran alone on b30bb9e, whose changes from f835fc8 are
+ECO 3's rows of ``runs/signoff.csv`` and the run record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ordos_eq_compact_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC ran the release deck of 590 rules with no marker, as in section 5.4.
+
 .. figure:: crossing_30_units.png
 
    Run 30, release 2.0.1: cells coloured by unit (``make image

@@ -99,6 +99,7 @@ worst corner for hold and the typical corner for power.
 | 1.2 | c2f8dd3 | 18 | `SIGNOFF PASS ordos_eq_eco2: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.0405 ns | +0.255 ns | 101.06 mW |
 | 2.0 | 3df4aab | 24 | `SIGNOFF PASS ordos_eq_compact: 30 passed` | 2,351.52 x 1,175.58 um | +0.051 ns | +0.061 ns | +0.340 ns | 98.99 mW |
 | 1.3 | b30bb9e | 32 | `SIGNOFF PASS ordos_eq_eco3: 31 passed` | 2,509.92 x 1,254.96 um | +0.065 ns | +0.042 ns | +0.254 ns | 101.06 mW |
+| 2.0.1 | b30bb9e | 30 | `SIGNOFF PASS ordos_eq_compact_eco1: 31 passed` | 2,351.52 x 1,175.58 um | +0.054 ns | +0.060 ns | +0.343 ns | 98.99 mW |
 
 ## Use
 
