@@ -108,7 +108,7 @@ Release 1.0 contains the items listed below.
 - The specification, schedule, interface, integration notes and design
   review (``doc/``), and the run records with the layout pictures (``runs/``).
 
-The known weaknesses of 1.0 are listed in section 6. They are the thin setup
+The known weaknesses of 1.0 are listed in section 7. They are the thin setup
 margin at the slow corner, the decision loop's registers spread over four
 leaf nets of the tree, the engine's ``step`` enable that relies on the tree
 stage's repair, two surviving mutants that cannot reach an output, and
@@ -188,7 +188,7 @@ Integration Notes, section 10). No pin, outline or constraint moves, the
 functional port arcs stay within 0.001 ns and the scan port arcs within
 0.016 ns, and two scan chains are one or two flops longer.
 
-The known weaknesses of 1.1 are those of 1.0 in section 6 without the step
+The known weaknesses of 1.1 are those of 1.0 in section 7 without the step
 enable, and these others. The setup margin is still thin (+0.052 ns), the
 hold slack into ``u_dly64``'s enables is 0.083 ns at the fast corner, the
 register beside ``u_dly64`` hangs on a new leaf buffer, the ECO's stage and

@@ -379,13 +379,17 @@ cases, and the status crossing carries it to the STATUS register.
    * - a period start is due while the previous period is busy
      - the cycle before the due start
      - the start is deferred to the cycle after the previous period ends
-   * - block *k* + 1 completes before period *k* has started
+   * - ``block_done`` of block *k* + 1 comes two or more cycles before
+       cycle 0 of period *k*
      - ``block_done`` of block *k* + 1
      - period *k* is dropped and period *k* + 1 is anchored
    * - an input write hits a word of block *k* before T1 of period *k* read it
      - the write cycle
      - none, the window of that period is corrupt. T1 can then wait for the
        beats that overwrite the window
+
+A ``block_done`` in the cycle before cycle 0 leaves period *k* started, and
+period *k* + 1 is then deferred (case a).
 
 The runs of ``python3 -m model.schedule --check`` use 24 blocks each and
 give the figures in the following table. The period is the distance between

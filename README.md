@@ -190,8 +190,8 @@ link to a cache folder.
 | `flow/` | Tcl flow library and the stage scripts of `ordos_eq` |
 | `flow/ordos_eq_compact/` | the derivative's own stage scripts and settings, which `stage.tcl` reads in place of the 1.x files of the same name |
 | `flow/ordos_eq_compact_spare/` | release 2.1's spare stage and settings, and the wrappers of 2.0's stages |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2 and releases 2.0 and 2.1, and the locked limits of 1.x and of release 2.0 |
-| `eco/` | patches of ECO 1 to copies of the RTL and the unit benches, and the swap lists of the power what-ifs |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2, ECO 3 (release 1.3) and releases 2.0, 2.0.1 and 2.1, and the locked limits of 1.x and of release 2.0 |
+| `eco/` | patches of ECO 1 and of the crossing fix of releases 1.3 and 2.0.1 to copies of the RTL and the unit benches, and the swap lists of the power what-ifs |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open
@@ -200,7 +200,7 @@ Release 2.1's sign-off with `--record`, the own checks that need its
 parasitics, the release run and its build from an empty build folder are
 open.
 No item of any release is pending. The known weaknesses are listed in
-`doc/release_notes.rst`, section 6; for release 2.0 the closest margins are
+`doc/release_notes.rst`, section 7; for release 2.0 the closest margins are
 the clock-pin slew at the slow corner (147.6 ps against 150 ps), setup
 (+0.051 ns) and hold (+0.061 ns), and its last repair stage moves chain heads
 and builds one clock branch by hand, which the scan stage's chain report
